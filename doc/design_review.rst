@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. design_review.rst: findings against the plan and their cover
+.. ===========================================================================
+
+==========================
+Berwick-PAC Design Review
+==========================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below is a case that was worked through the plan and failed.
+Severity is serious where the case loses data, order or progress, or misses a
+stated target, and minor otherwise. The last column names the bench run,
+model or flow run that covers the case, and says so where that does not exist
+yet.
+
+2. Findings on the plan
+=======================
+
+The findings of the first review are listed below.
+
+=====  =========================================  ========  ==============================================  ==========================================
+Ref    Failing case                               Severity  Fix                                             Cover
+=====  =========================================  ========  ==============================================  ==========================================
+R1     five lines of one set within one queue     serious   a held allocation whose primitive is at the     bench ``test=same_set``; lookup model;
+       quarter pin all four ways; the head waits            head ignores the pins and avoids only its own   random runs
+       at the fifth and the quarter never clears            earlier vertices' ways (spec 5.4, rule 3)
+R2     a lookup one behind an allocation reads    serious   an allocation squashes a younger lookup of the  bench ``test=same_set``; lookup model
+       the old tag row, hits the victim or                  same set and replays it from stage 2
+       restores it in a full-row write                      (spec 5.3)
+R3     a handle compare before stage 4 misses     serious   compare in stage 4 against the live entries,    bench ``test=merge`` and ``test=full``;
+       an allocation or keeps a match on an                 every cycle while held; a filled entry takes    lookup model
+       entry released meanwhile                             no waiters (spec 5.2, 6.1)
+R4     fills written flit by flit block line      serious   the four data flits are gathered and written    bench ``test=full``; ``workload``
+       reads; line rate falls to about 67%                  in one cycle, reads first (spec 6.3)            mixed line rate
+R5     32 miss entries cover one fill per seven   serious   floor derived from the entry lifetime (38);     bench ``workload``,
+       cycles, not six                                      ``MISS_ENTRIES`` is 40 (spec 12.1)              ``miss_fill_interval_cycles``
+R6     an epoch cleared by lclk reset repeats     serious   epoch held on lclk, advanced by each cclk       bench ``test=reset_cclk``; link model
+       and lets old responses fill new lines                reset; lclk reset is a link reset; reset
+                                                            spacing given (spec 8.3, 9.2)
+R7     a lone reset clears one half of a          serious   each crossing reset as a unit, the lclk half    bench ``test=reset_lclk`` and
+       crossing; old pointers read old flits                held until the cclk half has left reset         ``test=reset_all``; link model
+                                                            (spec 8.3)
+R8     the four 512-bit read buses do not fit     serious   buses on M6 over the data RAM rows, south row   global route of the first placement
+       the middle band                                      flipped, tag RAMs in one row (spec 11)
+R9     OCC counters and scan_en synchronizers     minor     left out of the chains and listed (spec 10.4)   scan shift simulation (not built yet)
+       cannot shift on tclk
+R10    cclk insertion is tight from a north-edge  minor     pin at the middle of the north edge, trunk on   insertion script on the first clock tree
+       pin                                                  M5 to M7 (spec 11)                              (not built yet)
+R11    cell area may be nearer 7,500 um2,         minor     outline recomputed from the first synthesis     utilization check on the first floorplan
+       shrinking the middle band                            (spec 12.3)
+=====  =========================================  ========  ==============================================  ==========================================
+
+3. Findings of the second review
+================================
+
+The cases below came from a second reading of the plan. Each was checked on
+the design as it stands.
+
+=====  =========================================  ========  ==============================================  ==========================================
+Ref    Failing case                               Severity  Fix                                             Cover
+=====  =========================================  ========  ==============================================  ==========================================
+S1     a squash of one set lets a younger lookup  serious   no lookup is issued while stage 4 holds a tag   bench ``test=same_set``; lookup model
+       to another set overtake it and hold on a             miss, so lookups reach stage 4 in order
+       pinned set while the head waits for the              (spec 5.3, rule 1)
+       squashed one
+S2     a cclk reset alone clears framing and      serious   framing, credit counts and epoch are cleared    bench ``test=reset_cclk``; link model
+       credits that the running link layer                  only by lclk reset; flits during a cclk reset
+       still relies on                                      are dropped with their credits (spec 8.3)
+S3     an lclk reset re-requests a line already   serious   the fill register and flit count are cleared    bench ``test=reset_lclk``; link model
+       held in the fill register; the second                in the cycle in which requested entries return
+       response fills a reallocated entry                   to unrequested (spec 6.3)
+S4     port delays taken from the clock port      serious   port budgets count from the mean clock arrival  sign-off ``sdc`` and ``clocks`` checks
+       leave no room for the 350 ps insertion               at the registers, as the limits state
+=====  =========================================  ========  ==============================================  ==========================================
