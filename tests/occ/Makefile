@@ -1,0 +1,7 @@
+# ============================================================================
+# Makefile: clock controller check
+# ============================================================================
+
+.PHONY: occ
+occ:
+	./run.sh
