@@ -75,3 +75,27 @@ S3     an lclk reset re-requests a line already   serious   the fill register an
 S4     port delays taken from the clock port      serious   port budgets count from the mean clock arrival  sign-off ``sdc`` and ``clocks`` checks
        leave no room for the 350 ps insertion               at the registers, as the limits state
 =====  =========================================  ========  ==============================================  ==========================================
+
+4. Findings of the protocol models
+==================================
+
+The two protocol models were first run on the specification as written. The
+cases below failed there, and the specification was changed before the RTL
+was accepted. The models' document gives the traces.
+
+=====  =========================================  ========  ==============================================  ==========================================
+Ref    Failing case                               Severity  Fix                                             Cover
+=====  =========================================  ========  ==============================================  ==========================================
+M1     vertex 0 held for a full queue after a     serious   no issue behind a vertex 0 that finds no queue  lookup model; bench case
+       hit lets the next primitive's vertex 0               entry free (spec 5.3, rule 1)                   ``lookup_queue_fence_order`` (not built
+       reach stage 4 first                                                                                  yet)
+M2     a crossing half clears its pointers while  serious   a half keeps its pointers until it sees the     link model; bench ``test=core_reset``
+       the other runs; an old request is sent               other half in reset (spec 8.3)                  and ``test=link_reset``
+       again or a stale flit fills a line
+M3     data flits of a response whose header      serious   such a response is dropped to its end, also     link model; bench case
+       came before a crossing reset are taken               after the reset (spec 8.3)                      ``link_cclk_reset_mid_response`` (not
+       as headers after it                                                                                  built yet)
+M4     the head override never applies to a       serious   a vertex 0 that finds the queue empty has       lookup model; bench case
+       vertex 0 with the queue empty; the head              reached the head (spec 5.4, rule 3)             ``lookup_head_override_vertex0`` (not
+       sits in a pinned quarter for ever                                                                    built yet)
+=====  =========================================  ========  ==============================================  ==========================================

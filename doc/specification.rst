@@ -190,8 +190,9 @@ The tag row read in stage 2 must not be older than an allocation to the same
 set, and lookups must reach stage 4 in order. These rules ensure both.
 
 1. No lookup is issued into stage 2 while the lookup in stage 4 missed its
-   tag. A lookup is not issued to a bank whose tag RAM is written in that
-   cycle.
+   tag, or is a vertex 0 that finds no queue entry free. Every allocation
+   hold is a tag miss, so no lookup is issued behind any hold. A lookup is
+   not issued to a bank whose tag RAM is written in that cycle.
 2. The tag row write of an allocation is registered in stage 4 and made in the
    next cycle. It takes that cycle from the bank's tag RAM.
 3. When stage 4 allocates in a set, a stage-3 lookup to the same bank and set
@@ -199,7 +200,8 @@ set, and lookups must reach stage 4 in order. These rules ensure both.
    younger lookup in flight.
 4. A stage-3 lookup that cannot enter stage 4 because stage 4 holds is also
    moved to the replay register, since the tag RAM output is not kept.
-5. The replay register is issued before the intake buffer, so order holds.
+5. The replay register is issued before the intake buffer, and the intake
+   waits while it is full, so order holds.
 
 Without rule 1 a squash of one set could let a younger lookup to another set
 overtake it, reach stage 4 and hold there on a pinned set, while the head of
@@ -217,8 +219,9 @@ miss, and later lookups of the new handle merge.
 3. A held allocation whose primitive has reached the head of the queue ignores
    the pin table, because every older reference has been read. It chooses
    among the ways that the primitive's own earlier vertices do not reference,
-   and at most two are excluded. Without this rule five lines of one set
-   within one quarter deadlock the queue.
+   and at most two are excluded. A vertex 0 that finds the queue empty has
+   reached the head. Without this rule five lines of one set within one
+   quarter deadlock the queue.
 
 6. Miss table
 =============
@@ -316,7 +319,9 @@ and a flushed FIFO frees all its flits, so every credit comes back.
 
 Both FIFOs, their pointers and their synchronizers form one crossing, reset as
 a unit in a handshake, so that neither half ever sees the other's Gray pointer
-jump while it is running.
+jump while it is running. A half that enters reset stops reading and writing
+at once and keeps its pointers until it sees the other half in reset; only
+then are they cleared.
 
 1. The cclk half stops at once while cclk is in reset or lclk's reset is seen
    in cclk (``link_reset``). ``req_ready`` and ``rsp_valid`` are low and its
@@ -341,8 +346,9 @@ link layer and the epoch are cleared only by ``lclk_rst_n``, because the link
 layer keeps running through a cclk reset. Every registered flit is counted in
 the framing, even during a reset. A header of another type is dropped alone.
 A response with an old epoch, or whose header arrives while the lclk half is
-in reset, is dropped whole, and a half reset that starts during a response
-drops the rest of it. The epoch advances when the lclk side first sees a cclk
+in reset, is dropped whole. A response whose header arrived before the lclk
+half entered reset is dropped to its end, including flits that arrive after
+the half leaves reset. The epoch advances when the lclk side first sees a cclk
 reset, and is not advanced by an lclk reset.
 
 9. Resets
