@@ -76,7 +76,7 @@ prim_handle2           in     48    handle of vertex 2
 prim_id                in     16    primitive ID, returned with each vertex
 =====================  =====  ====  ================================================
 
-``prim_ready`` is low while cclk is in reset and for 64 cycles after the reset
+``prim_ready`` is low while cclk is in reset and for 65 cycles after the reset
 ends, while the tag RAMs are cleared. It is driven from a register.
 
 3.2 Attribute output (west edge, cclk)

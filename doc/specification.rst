@@ -193,19 +193,25 @@ set, and lookups must reach stage 4 in order. These rules ensure both.
    tag, or is a vertex 0 that finds no queue entry free. Every allocation
    hold is a tag miss, so no lookup is issued behind any hold. A lookup is
    not issued to a bank whose tag RAM is written in that cycle.
-2. The tag row write of an allocation is registered in stage 4 and made in the
+2. In such a cycle, the lookup in stage 3 is moved to the replay register,
+   whatever stage 4 then decides. It is therefore never older than an
+   allocation in its set, and the late stage-4 decision does not reach the
+   stage-3 control.
+3. A stage-4 lookup that hit its tag and is not fenced always leaves stage 4
+   in that cycle, so the stage-3 lookup behind it moves on.
+4. The tag row write of an allocation is registered in stage 4 and made in the
    next cycle. It takes that cycle from the bank's tag RAM.
-3. When stage 4 allocates in a set, a stage-3 lookup to the same bank and set
-   is squashed and written to the replay register. Rule 1 makes it the only
-   younger lookup in flight.
-4. A stage-3 lookup that cannot enter stage 4 because stage 4 holds is also
-   moved to the replay register, since the tag RAM output is not kept.
 5. The replay register is issued before the intake buffer, and the intake
    waits while it is full, so order holds.
 
-Without rule 1 a squash of one set could let a younger lookup to another set
-overtake it, reach stage 4 and hold there on a pinned set, while the head of
-the queue waits for the squashed lookup. Nothing would move again.
+The lookup after each miss therefore costs two or three cycles. Without rule
+1 a squash of one set could let a younger lookup to another set overtake it,
+reach stage 4 and hold there on a pinned set, while the head of the queue
+waits for the squashed lookup. Nothing would move again.
+
+The tag row and the pin bits used in stage 4 are registered at the end of
+stage 3. A pin bit is set one edge after the stage-4 commit, so stage 4 adds
+the pin sets of the last two commits to the registered pins of its set.
 
 5.4 Victims
 -----------
@@ -243,15 +249,19 @@ filled         line written into the data RAMs
 =============  ====================================================================
 
 An allocation sets the count to 1, each merge adds one, and each read of one
-of its references by the assembler takes one away. A filled entry whose count
-is zero is freed in the next cycle. A filled entry takes no waiters, so an
+of its references by the assembler takes one away, one cycle after the read.
+A filled entry whose count is zero is freed in the next cycle. The free entry
+for an allocation is chosen one cycle ahead, and the comparison of live
+entries with ``miss_limit`` is registered, so a new limit acts one cycle
+later. A filled entry takes no waiters, so an
 entry is never freed in a cycle in which a lookup merges into it.
 
 6.2 Requests
 ------------
 
-The lowest-numbered unrequested entry is passed to the link adapter's request
-FIFO, one each cycle at most, and becomes requested. While lclk is in reset as
+The lowest-numbered unrequested entry is chosen one cycle ahead and passed to
+the link adapter's request FIFO, one every two cycles at most, and becomes
+requested. While lclk is in reset as
 seen in cclk, every requested entry returns to unrequested and no request is
 passed. Those entries are requested again when the link is out of reset.
 
@@ -265,7 +275,8 @@ response is dropped and counted. The fill register is written to the four
 data RAMs of its bank, at {set, way}, in a cycle in which the assembler does
 not read that bank. The assembler goes first, and the response FIFO and its
 credits absorb the wait. The entry becomes filled in the cycle of the write.
-The collector takes no new flit while the fill register waits.
+While the fill register waits, the collector may take the next header but no
+data flit, so that one fill every five cycles is possible.
 
 The head of the queue stops at a reference whose line is not written yet, so
 a fill never waits for ever. An lclk reset, as seen in cclk, clears the
@@ -275,18 +286,26 @@ return to unrequested. A write already made counts as filled.
 7. Queue and assembler
 ======================
 
-Vertex 0 of each primitive takes the queue entry at the tail. The assembler
-holds the head entry in a register and reads the next entry from the queue
-one cycle ahead. A stage-4 write to an entry that the assembler holds, or is
-reading, is captured into its register as well, so a lookup can be read in
-the cycle after stage 4.
+Vertex 0 of each primitive takes the queue entry at the tail. The tail, the
+fence and the stage-4 queue write are kept in the miss table, next to the
+stage-4 decision, and the intake writes the queue from the registered
+stage-4 result. The head and tail pointers carry a lap bit, because a full
+queue holds 128 entries when the head sits at the start of its quarter.
 
-For each vertex in turn, a hit reference gives the line location at once and
-a miss reference gives it from its entry once the entry is filled. The
-assembler then reads the four data RAMs of the bank, and the line is written
-into a three-entry output buffer whose first entry drives the ``attr_``
-ports. A read is issued only when the buffer will have room for it, counting
-the read still in flight, so ``attr_ready`` does not reach the read path.
+The assembler reads the queue entry after the head in every cycle. The entry
+that stage 4 is still writing is taken from a copy of its written fields,
+never from the queue, and the registered stage-4 result is bypassed to the
+read issue in the cycle in which it is written to the queue.
+
+For each vertex in turn, a hit reference gives the line location at once. For
+a miss reference the assembler reads the entry's state and location through a
+registered probe, which answers two edges after the index and is repeated
+after every read, and the line is read once the entry is filled. The
+assembler reads the four data RAMs of the bank, and the line is written into
+a three-entry output buffer whose first entry drives the ``attr_`` ports. A
+read is issued only when the buffer will have room for it, counting the read
+still in flight, so ``attr_ready`` does not reach the read path. It does drive
+the buffer's selects.
 
 8. Link adapter
 ===============
@@ -366,8 +385,9 @@ does the following.
 Reset          Effect
 =============  ==============================================================================
 cclk_rst_n     clears intake, queue pointers, banks' pin tables and pseudo-LRU, miss table,
-               assembler and export stages; clears the tag RAMs in a 64-cycle sweep with
-               ``prim_ready`` low; resets the crossing; advances the epoch
+               assembler and export stages; clears the tag RAMs in a 64-cycle sweep that starts
+               in the first cycle out of reset; ``prim_ready`` rises 65
+               cycles after the reset ends; resets the crossing; advances the epoch
 lclk_rst_n     clears the link adapter and resets the crossing; requested entries return to
                unrequested; the collector and fill register are cleared
 pclk_rst_n     returns the APB registers to their defaults; traffic continues with the

@@ -1,0 +1,296 @@
+// ============================================================================
+// pac_assembler.sv: queue head, line reads and output buffer
+// ============================================================================
+
+module pac_assembler (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // Queue write from stage 4, snooped
+  input  logic               queue_write,
+  input  logic [6:0]         queue_write_entry,
+  input  logic [1:0]         queue_write_vertex,
+  input  logic [15:0]        queue_write_reference,
+  input  logic [15:0]        queue_write_id,
+
+  // Queue read and head
+  output logic               queue_read,
+  output logic [6:0]         queue_read_entry,
+  input  logic [63:0]        queue_read_data,
+  output logic [7:0]         head_entry,
+  output logic               pin_clear,
+  output logic [1:0]         pin_clear_quarter,
+
+  // Miss entries
+  output logic [5:0]         probe_index,
+  input  logic               probe_filled,
+  input  logic [9:0]         probe_location,
+  output logic               release_valid,
+  output logic [5:0]         release_index,
+
+  // Line read
+  output logic [3:0]         line_read,
+  output logic [7:0]         line_read_address,
+  input  logic [3:0][511:0]  line_data,
+
+  // Attribute port
+  output logic               attr_valid,
+  input  logic               attr_ready,
+  output logic [511:0]       attr_data,
+  output logic [15:0]        attr_id,
+  output logic [1:0]         attr_vertex
+);
+
+  // Entry fields: id in 15:0, reference of vertex v in 16v+31:16v+16
+  function automatic logic [63:0] with_write(input logic [63:0] fields, input logic [1:0] vertex,
+                                             input logic [15:0] reference, input logic [15:0] id);
+    with_write = fields;
+    case (vertex)
+      2'd0:    with_write[31:0]  = {reference, id};
+      2'd1:    with_write[47:32] = reference;
+      default: with_write[63:48] = reference;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Head, next and writer registers
+  // --------------------------------------------------------------------------
+
+  logic [63:0] head_fields;
+  logic [1:0]  head_vertex;
+  logic [6:0]  head_index;
+  logic [6:0]  next_entry;
+  logic [63:0] next_fields;
+  logic        next_ok;
+  logic [63:0] writer_fields;
+  logic [7:0]  writer_entry;
+  logic [1:0]  writer_vertex;
+  logic [6:0]  read_entry;
+  logic        read_clean;
+
+  logic        next_is_writer;
+  logic        read_usable;
+  logic [63:0] next_value;
+  logic        next_ready;
+  logic        head_snoop;
+  logic        next_snoop;
+
+  assign head_index = head_entry[6:0];
+
+  // The entry being written is taken from the writer copy, never from the
+  // queue, because its word may be written in the cycle it is read.
+  assign next_is_writer = next_entry == writer_entry[6:0];
+  assign read_usable    = read_clean && read_entry == next_entry;
+  assign next_snoop     = queue_write && queue_write_entry == next_entry;
+  assign next_value     = next_is_writer ? (next_snoop ? with_write(writer_fields, queue_write_vertex,
+                                                                    queue_write_reference, queue_write_id)
+                                                       : writer_fields) :
+                          read_usable    ? queue_read_data : next_fields;
+  assign next_ready     = next_is_writer || read_usable || next_ok;
+  assign head_snoop     = queue_write && queue_write_entry == head_index;
+
+  assign queue_read       = 1'b1;
+  assign queue_read_entry = next_entry;
+
+  // --------------------------------------------------------------------------
+  // Current vertex
+  // --------------------------------------------------------------------------
+
+  logic        head_written;
+  logic        bypass;
+  logic [15:0] current_reference;
+  logic [15:0] current_id;
+  logic        current_valid;
+  logic        current_miss;
+  logic        probe_active;
+  logic        probe_ready;
+  logic        room;
+  logic        issue;
+  logic [9:0]  location;
+  logic        finishing;
+  logic        advance;
+
+  logic        inflight;
+  logic [1:0]  inflight_bank;
+  logic [15:0] inflight_id;
+  logic [1:0]  inflight_vertex;
+  logic [2:0]  buffer_valid;
+
+  // Both pointers carry a lap bit, because a queue of all 128 entries puts
+  // the writer on the head's own entry.
+  assign head_written = head_entry != writer_entry || head_vertex < writer_vertex;
+  assign bypass       = head_snoop && queue_write_vertex == head_vertex;
+
+  always_comb begin
+    case (head_vertex)
+      2'd0:    current_reference = head_fields[31:16];
+      2'd1:    current_reference = head_fields[47:32];
+      default: current_reference = head_fields[63:48];
+    endcase
+    current_id = head_fields[15:0];
+    if (bypass) begin
+      current_reference = queue_write_reference;
+      if (head_vertex == 2'd0)
+        current_id = queue_write_id;
+    end
+  end
+
+  assign current_valid = head_vertex != 2'd3 && (head_written || bypass);
+  assign current_miss  = current_reference[15];
+
+  // Room counts the read in flight, so attr_ready stays out of this path
+  assign room = !buffer_valid[2] && !(buffer_valid[1] && inflight);
+
+  assign issue = current_valid && room &&
+                 (!current_miss || (probe_ready && probe_filled && probe_index == current_reference[5:0]));
+
+  assign location  = current_miss ? probe_location : current_reference[9:0];
+  assign finishing = (head_vertex == 2'd2 && issue) || head_vertex == 2'd3;
+  assign advance   = finishing && next_ready;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_read
+    assign line_read[bank] = issue && location[9:8] == bank[1:0];
+  end
+
+  assign line_read_address = location[7:0];
+
+  // Head and vertex pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_entry    <= 8'd0;
+      next_entry    <= 7'd1;
+      head_vertex   <= 2'd0;
+      next_ok       <= 1'b0;
+      writer_entry  <= 8'd0;
+      writer_vertex <= 2'd0;
+      read_clean    <= 1'b0;
+      pin_clear     <= 1'b0;
+    end else begin
+      next_ok    <= !advance && next_ready;
+      read_clean <= !next_snoop;
+      pin_clear  <= advance && head_entry[4:0] == 5'd31;
+      if (advance) begin
+        head_entry  <= head_entry + 8'd1;
+        next_entry  <= next_entry + 7'd1;
+        head_vertex <= 2'd0;
+      end else if (issue) begin
+        head_vertex <= head_vertex + 2'd1;
+      end
+      if (queue_write && queue_write_vertex == 2'd2) begin
+        writer_entry  <= writer_entry + 8'd1;
+        writer_vertex <= 2'd0;
+      end else if (queue_write) begin
+        writer_vertex <= queue_write_vertex + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_entry        <= next_entry;
+    pin_clear_quarter <= head_entry[6:5];
+    next_fields       <= next_value;
+    if (advance)
+      head_fields <= next_value;
+    else if (head_snoop)
+      head_fields <= with_write(head_fields, queue_write_vertex, queue_write_reference, queue_write_id);
+    if (queue_write)
+      writer_fields <= with_write(writer_fields, queue_write_vertex, queue_write_reference, queue_write_id);
+  end
+
+  // Probe of a miss entry; the answer comes two edges after the index, and
+  // every read asks again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_active  <= 1'b0;
+      probe_ready   <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= issue && current_miss;
+      if (issue) begin
+        probe_ready <= 1'b0;
+      end else if (current_valid && current_miss) begin
+        probe_active <= 1'b1;
+        probe_ready  <= probe_active && probe_index == current_reference[5:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_valid && current_miss && !issue)
+      probe_index <= current_reference[5:0];
+    release_index <= current_reference[5:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Output buffer
+  // --------------------------------------------------------------------------
+
+  logic [529:0]      landing_line;
+  logic              deliver;
+  logic [2:0]        load;
+  logic [2:0][529:0] source;
+  logic [2:0][529:0] buffer_line;
+  logic [2:0]        buffer_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      inflight <= 1'b0;
+    else
+      inflight <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      inflight_bank   <= location[9:8];
+      inflight_id     <= current_id;
+      inflight_vertex <= head_vertex;
+    end
+  end
+
+  assign landing_line = {inflight_vertex, inflight_id, line_data[inflight_bank]};
+  assign deliver      = buffer_valid[0] && attr_ready;
+
+  // Entries stay packed toward entry 0, which drives the port
+  assign load[0] = deliver ? (buffer_valid[1] || inflight) : (!buffer_valid[0] && inflight);
+  assign load[1] = deliver ? (buffer_valid[2] || (buffer_valid[1] && inflight))
+                           : (buffer_valid[0] && !buffer_valid[1] && inflight);
+  assign load[2] = deliver ? (buffer_valid[2] && inflight)
+                           : (buffer_valid[1] && !buffer_valid[2] && inflight);
+
+  assign source[0] = deliver && buffer_valid[1] ? buffer_line[1] : landing_line;
+  assign source[1] = deliver && buffer_valid[2] ? buffer_line[2] : landing_line;
+  assign source[2] = landing_line;
+
+  for (genvar slot = 0; slot < 3; slot++) begin : gen_buffer
+    logic [529:0] line;
+
+    pac_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[slot])
+    );
+
+    always_ff @(posedge buffer_clk[slot]) begin
+      line <= source[slot];
+    end
+
+    assign buffer_line[slot] = line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      buffer_valid <= 3'b000;
+    else if (inflight && !deliver)
+      buffer_valid <= {buffer_valid[1:0], 1'b1};
+    else if (deliver && !inflight)
+      buffer_valid <= {1'b0, buffer_valid[2:1]};
+  end
+
+  assign attr_valid  = buffer_valid[0];
+  assign attr_data   = buffer_line[0][511:0];
+  assign attr_id     = buffer_line[0][527:512];
+  assign attr_vertex = buffer_line[0][529:528];
+
+endmodule
