@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile: berwick_pac flow, checks and sign-off
+# ============================================================================
+
+SHELL    := /bin/bash
+FLOW     := build/flow
+THREADS  ?= 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MODES    := func shift capture
+LEFS     := $(shell tclsh <<< 'source flow/config.tcl; puts [join [concat $$tech_lef [lmap vt $$vts {string cat $$lef_dir/asap7sc7p5t_28_$${vt}_1x_220121a.lef}] [lmap name $$macros {string cat $$lef_dir/$$name.lef}]] ,]')
+
+export FLOW_BUILD   := $(CURDIR)/$(FLOW)
+export FLOW_THREADS := $(THREADS)
+export FLOW_RTL     := $(RTL)
+export TMPDIR       ?= /tmp
+
+COMMON   := flow/common.tcl
+
+.PHONY: synth scan floorplan pdn place groute cts route finish views \
+        signoff model occ bench ci check clean
+
+# ----------------------------------------------------------------------------
+# Content-hashed stages
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds the hash of its scripts, its sources, its sections of config.tcl and
+# the stamp of the stage before it, so file dates play no part.
+sections = awk -v want='^(Design and kit|$(1))$$' \
+  '/^\# [A-Z]/ && last ~ /^\# ---/ { section = substr($$0, 3) } { last = $$0 } section ~ want' flow/config.tcl
+
+define stage
+	@mkdir -p $(FLOW)/reports
+	@hash=$$( (cat $(2); $(call sections,$(4))) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FLOW)/$(1).hash ] && [ "$$(cat $(FLOW)/$(1).hash)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW)/$(1).hash; \
+	  echo "$(1): running"; \
+	  ( $(3) ) && echo $$hash > $(FLOW)/$(1).hash || tail -5 $(FLOW)/$(1)*.log; \
+	fi; \
+	test -f $(FLOW)/$(1).hash
+endef
+
+synth:
+	$(call stage,synth,design.json $(RTL) flow/synth.tcl $(COMMON),\
+	  yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl > $(FLOW)/synth.out 2>&1,Synthesis)
+
+scan: synth
+	$(call stage,scan,$(FLOW)/synth.hash flow/scan_swap.tcl $(COMMON),\
+	  $(OPENROAD) flow/scan_swap.tcl > $(FLOW)/scan_swap.log 2>&1,Scan)
+
+floorplan: scan
+	$(call stage,floorplan,$(FLOW)/scan.hash flow/floorplan.tcl $(COMMON),\
+	  $(OPENROAD) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1,Floorplan)
+
+pdn: floorplan
+	$(call stage,pdn,$(FLOW)/floorplan.hash flow/pdn.tcl $(COMMON),\
+	  $(OPENROAD) flow/pdn.tcl > $(FLOW)/pdn.log 2>&1,Floorplan|Power)
+
+place: pdn
+	$(call stage,place,$(FLOW)/pdn.hash flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+	  flow/constrained.tcl constraints/*.sdc $(COMMON),\
+	  $(OPENROAD) flow/place.tcl > $(FLOW)/place.log 2>&1 && \
+	  for mode in $(MODES); do \
+	    FLOW_STAGE=4_place FLOW_MODE=$$mode $(OPENROAD) flow/report_timing.tcl \
+	      > $(FLOW)/timing_place_$$mode.log 2>&1 || exit 1; \
+	  done && \
+	  cat $(FLOW)/reports/timing_4_place_*.txt && \
+	  tclsh flow/constrained.tcl $(FLOW)/reports 4_place $(MODES),Scan|Placement)
+
+groute: place
+	$(call stage,groute,$(FLOW)/place.hash flow/groute.tcl flow/layout_image.py flow/heatmap.py $(COMMON),\
+	  $(OPENROAD) flow/groute.tcl > $(FLOW)/groute.log 2>&1; status=$$?; \
+	  python3 flow/heatmap.py $(FLOW)/reports/congestion.rpt $(FLOW)/5_groute.def $(FLOW)/congestion.png && \
+	  klayout -zz -rd layout=$(FLOW)/5_groute.def -rd lefs=$(LEFS) -rd png=$(FLOW)/layout.png \
+	    -r flow/layout_image.py && \
+	  exit $$status,Placement|Global route)
+
+cts route finish views:
+	@echo "$@: flow/$@.tcl is not written yet" && false
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check: place
+	$(OPENROAD) -log $(FLOW)/check_floorplan.log scripts/check_floorplan.tcl
+
+signoff:
+	signoff run signoff/berwick_pac.toml
+	$(MAKE) check
+
+model:
+	formal/run.sh
+
+occ:
+	tests/occ/run.sh
+
+bench:
+	tb/run.sh
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf $(FLOW)

@@ -1,0 +1,126 @@
+# ============================================================================
+# config.tcl: flow settings of berwick_pac by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design        berwick_pac
+set platform      /opt/orfs/flow/platforms/asap7
+set lib_dir       $platform/lib/NLDM
+set lef_dir       $platform/lef
+set root_dir      [file normalize [file join [file dirname [info script]] ..]]
+set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root_dir/build/flow"}]
+set threads       [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+set macros {
+  fakeram_256x128
+  fakeram7_64x256
+  fakeregfile_128x64
+  fakeregfile_64x64
+}
+
+# Threshold flavours: the first gives the flip-flops. The RTL's clock gate is
+# the RVT ICG, so R is always loaded.
+set vts           {L R}
+set vt_suffix     {L LVT R RVT SL SLVT}
+set corner_files  {slow SS typical TT fast FF}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period_ps  943
+set synth_corner     slow
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. No scan flop has an
+# asynchronous reset or a falling edge.
+set dont_use {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  SDF*
+  ICG*
+  DFFHQx4*
+  DFFLQ*
+  DFFASRHQN*
+  DHL*
+  DLL*
+}
+set tie_high     {TIEHIx1_ASAP7_75t_L H}
+set tie_low      {TIELOx1_ASAP7_75t_L L}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Left out of the chains: OCC pulse counters and scan_en synchronizers run on
+# the raw fast clocks, and reset synchronizer stages are bypassed by test_mode.
+set non_scan {
+  u_cclk_occ.*
+  u_lclk_occ.*
+  u_cclk_rst.*
+  u_lclk_rst.*
+  u_pclk_rst.*
+}
+set scan_chains      24
+set scan_chain_max   600
+set scan_domains     {cclk lclk pclk}
+set sync_first_stage *stage1*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization 0.48
+set aspect_ratio     1.4
+set macro_area_um2   29445
+set core_margin      2.16
+set site             asap7sc7p5t
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set macro_halo       {2.16 1.08}
+
+# Regions from west to east, in um: west region, data RAM channel, back-to-back
+# gap, export channel. The bank field and the east region take the rest.
+set west_width       48.6
+set ram_channel      14.04
+set ram_gap          0.0
+set tag_channel      12.96
+set export_width     54.0
+set export_reach     30.0
+set east_rf_offset   21.6
+
+# Pins: west and east on M4, north and south on M5, exp_ two tracks apart.
+set pin_layer_ew     M4
+set pin_layer_ns     M5
+set exp_pin_pitch    0.096
+set pin_depth        0.240
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+set pdn_pin_layer    M9
+# layer width spacing pitch offset
+set pdn_straps {
+  M5 0.120 0.072  5.40  0.300
+  M6 0.288 0.096  5.40  0.513
+  M7 0.544 0.128 10.80  2.000
+  M8 1.600 0.320 21.60  4.000
+  M9 1.600 0.320 21.60  6.000
+}
+# The deck's V6 and V8 spacing needs wider cut pitches than pdngen's default.
+set pdn_cut_pitch    {M6 0.078 M8 0.114}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.62
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set derate           0.05
+set macro_derate     0.10
+set setup_margin     0.0
+set hold_margin      0.0
+set buffer_ports     1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set groute_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}

@@ -1,0 +1,279 @@
+# ============================================================================
+# floorplan.tcl: outline, macros, pins and taps of berwick_pac
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+read_db $build_dir/1_scan.odb
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+proc um {value} {
+  expr {double($value) / $::units}
+}
+
+proc snap {value grid} {
+  expr {round(ceil($value / $grid - 1e-9)) * $grid}
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {abs($macro_area - $macro_area_um2) > 1.0} {
+  error "macro area is [format %.1f $macro_area] um2, the plan has $macro_area_um2"
+}
+
+# The core is rounded up to whole sites and rows, so utilization lands just
+# under the target.
+set row_height  0.270
+set site_width  0.054
+set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
+set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+proc find_macro {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "no macro $name"
+  }
+  return $inst
+}
+
+# place_macro puts the macro's pins on the routing tracks, so a macro may
+# land a few nm from the point asked for.
+proc put_macro {name x y orient} {
+  set inst [find_macro $name]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_margin + $core_width}]
+set core_top    [expr {$core_margin + $core_height}]
+
+set data_master [[find_macro u_bank_0.u_data_0.u_macro] getMaster]
+set data_width  [um [$data_master getWidth]]
+set data_height [um [$data_master getHeight]]
+set tag_master  [[find_macro u_bank_0.u_tag.u_macro] getMaster]
+set tag_width   [um [$tag_master getWidth]]
+set tag_height  [um [$tag_master getHeight]]
+
+# Bank field: banks 0 and 1 in the north row, 2 and 3 in the south row. Each
+# pair of data RAMs faces one channel: the west one mirrored so that its pins
+# are on its east edge. The south row is flipped so that every read-data group
+# lies beside the middle band.
+set pair_width  [expr {2 * $data_width + $ram_channel}]
+set bank_width  [expr {2 * $pair_width + $ram_gap}]
+set field_left  [expr {$core_left + $west_width}]
+set field_right [expr {$field_left + 2 * $bank_width + $ram_gap}]
+foreach bank {0 1 2 3} {
+  set column [expr {$bank % 2}]
+  set north  [expr {$bank < 2}]
+  # The north row is set just below the core edge, since the pins' track
+  # snap would otherwise lift it out of the core.
+  set y      [expr {$north ? floor(($core_top - $data_height) / 0.048) * 0.048 : $core_bottom}]
+  foreach slice {0 1 2 3} {
+    set pair [expr {$slice / 2}]
+    set side [expr {$slice % 2}]
+    set x [expr {$field_left + $column * ($bank_width + $ram_gap) + $pair * ($pair_width + $ram_gap)
+                 + $side * ($data_width + $ram_channel)}]
+    set orient [lindex [expr {$north ? {MY R0} : {R180 MX}}] $side]
+    put_macro u_bank_$bank.u_data_$slice.u_macro $x $y $orient
+  }
+}
+
+# Middle band: the four tag RAMs in one row, each below or above its own bank,
+# with their pins facing a channel on their west side.
+set band_bottom [expr {$core_bottom + $data_height}]
+set band_top    [expr {$core_top - $data_height}]
+set tag_y       [snap [expr {($band_bottom + $band_top - $tag_height) / 2}] $row_height]
+foreach bank {0 1 2 3} {
+  set column [expr {$bank % 2}]
+  set slot   [expr {$bank / 2}]
+  set x [expr {$field_left + $column * ($bank_width + $ram_gap) + $tag_channel + $slot * ($tag_width + $tag_channel)}]
+  put_macro u_bank_$bank.u_tag.u_macro $x $tag_y R0
+}
+
+# Queue RF at the east side of the west region, pins toward the assembler.
+set queue_master [[find_macro u_intake.u_queue.u_macro] getMaster]
+set queue_x [expr {$field_left - [um [$queue_master getWidth]] - $tag_channel}]
+set queue_y [snap [expr {($band_bottom + $band_top - [um [$queue_master getHeight]]) / 2}] $row_height]
+put_macro u_intake.u_queue.u_macro $queue_x $queue_y R0
+
+# Response RFs in the east region, pins toward the lrx_ pins.
+set export_left  $field_right
+set export_right [expr {$export_left + $export_width}]
+set east_width   [expr {$core_right - $export_right}]
+if {$east_width < 20} {
+  error "east region is [format %.1f $east_width] um wide"
+}
+set rf_master [[find_macro u_link.u_rsp_lo.u_macro] getMaster]
+set rf_width  [um [$rf_master getWidth]]
+set rf_height [um [$rf_master getHeight]]
+set rf_x      [expr {$core_right - $east_rf_offset - $rf_width}]
+set rf_gap    4.32
+put_macro u_link.u_rsp_lo.u_macro $rf_x [snap [expr {($core_bottom + $core_top) / 2 + $rf_gap / 2}] $row_height] MY
+put_macro u_link.u_rsp_hi.u_macro $rf_x [snap [expr {($core_bottom + $core_top) / 2 - $rf_gap / 2 - $rf_height}] $row_height] MY
+
+# Every macro inside the core, on the site grid and clear of the others
+set core_box [$block getCoreArea]
+set illegal {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    lappend illegal "[$inst getName] leaves the core"
+  }
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] && [$other getName] > [$inst getName]} {
+      set second [$other getBBox]
+      if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+        lappend illegal "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
+if {[llength $illegal]} {
+  error "illegal macros: [join $illegal {; }]"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc ports {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name]} {
+      lappend names $name
+    }
+  }
+  lsort -dictionary $names
+}
+
+# A run of pins along one edge from a start point, on the layer's tracks.
+proc put_pins {names edge start pitch} {
+  set track  [expr {$edge in {west east} ? 0.048 : 0.048}]
+  set offset 0.012
+  set layer  [expr {$edge in {west east} ? $::pin_layer_ew : $::pin_layer_ns}]
+  set depth  $::pin_depth
+  set position $start
+  foreach name $names {
+    set along [expr {$offset + round(($position - $offset) / $track) * $track}]
+    switch $edge {
+      west  { set location [list 0 $along];                set size [list $depth 0.024] }
+      east  { set location [list $::die_width $along];     set size [list $depth 0.024] }
+      south { set location [list $along 0];                set size [list 0.024 $depth] }
+      north { set location [list $along $::die_height];    set size [list 0.024 $depth] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+# A group spread evenly over a span, in bit order.
+proc spread_pins {names edge from to} {
+  set count [llength $names]
+  set pitch [expr {floor(($to - $from) / $count / 0.048) * 0.048}]
+  if {$pitch < 0.096} {
+    error "[lindex $names 0] and others do not fit between $from and $to on the $edge edge"
+  }
+  put_pins $names $edge [expr {$from + $pitch / 2}] $pitch
+}
+
+# West: primitive intake north of the attribute output.
+set middle_y [expr {$die_height / 2}]
+spread_pins [ports prim_*] west [expr {$middle_y + 2}] [expr {$core_top - 2}]
+spread_pins [ports attr_*] west [expr {$core_bottom + 2}] [expr {$middle_y - 2}]
+
+# East: lclk at the middle, transmit north of it, receive south of it.
+put_pins {lclk} east $middle_y 0
+put_pins {lclk_rst_n} east [expr {$middle_y - 1.92}] 0
+spread_pins [ports ltx_*] east [expr {$middle_y + 4}] [expr {$core_top - 2}]
+spread_pins [ports lrx_*] east [expr {$core_bottom + 2}] [expr {$middle_y - 4}]
+
+# Export bus: bit order along the export channel on both edges.
+set exp_in  [concat [ports exp_in_data*] {exp_in_valid}]
+set exp_out [concat [ports exp_out_data*] {exp_out_valid}]
+set exp_start [expr {$export_left + ($export_width - [llength $exp_in] * $exp_pin_pitch) / 2}]
+put_pins $exp_in south $exp_start $exp_pin_pitch
+put_pins $exp_out north $exp_start $exp_pin_pitch
+
+# North: cclk at the middle, APB and test pins on either side.
+set middle_x [expr {$die_width / 2}]
+put_pins {cclk} north $middle_x 0
+put_pins {cclk_rst_n} north [expr {$middle_x + 1.92}] 0
+set west_side [concat [ports apb_*] {pclk pclk_rst_n tclk test_mode scan_en}]
+spread_pins $west_side north [expr {$middle_x - 4 - [llength $west_side] * 0.48}] [expr {$middle_x - 4}]
+set scan_ports {}
+foreach index [lsort -integer [lmap name [ports scan_in*] { regsub {.*\[(\d+)\]} $name {\1} }]] {
+  lappend scan_ports "scan_in\[$index\]" "scan_out\[$index\]"
+}
+spread_pins $scan_ports north [expr {$middle_x + 4}] [expr {$middle_x + 4 + [llength $scan_ports] * 0.96}]
+
+set unplaced [lmap bterm [$block getBTerms] { expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]} }]
+if {[llength $unplaced]} {
+  error "pins without a place: [lrange $unplaced 0 9]"
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x [lindex $macro_halo 0] \
+  -halo_width_y [lindex $macro_halo 1]
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+set handle [open $build_dir/reports/floorplan.txt w]
+puts $handle [format "cell_area_um2      %10.1f" $cell_area]
+puts $handle [format "macro_area_um2     %10.1f" $macro_area]
+puts $handle [format "core_width_um      %10.3f" $core_width]
+puts $handle [format "core_height_um     %10.3f" $core_height]
+puts $handle [format "core_area_um2      %10.1f" [expr {$core_width * $core_height}]]
+puts $handle [format "die_width_um       %10.3f" $die_width]
+puts $handle [format "die_height_um      %10.3f" $die_height]
+puts $handle [format "die_area_um2       %10.1f" [expr {$die_width * $die_height}]]
+puts $handle [format "utilization_pct    %10.2f" [expr {100 * $utilization}]]
+puts $handle [format "middle_band_um     %10.3f" [expr {$band_top - $band_bottom}]]
+puts $handle [format "export_channel_um  %10.3f %10.3f" $export_left $export_right]
+puts $handle [format "east_region_um     %10.3f" $east_width]
+close $handle
+puts [exec cat $build_dir/reports/floorplan.txt]
+
+write_db $build_dir/2_floorplan.odb
