@@ -24,24 +24,24 @@ The findings of the first review are listed below.
 =====  =========================================  ========  ==============================================  ==========================================
 Ref    Failing case                               Severity  Fix                                             Cover
 =====  =========================================  ========  ==============================================  ==========================================
-R1     five lines of one set within one queue     serious   a held allocation whose primitive is at the     bench ``test=same_set``; lookup model;
+R1     five lines of one set within one queue     serious   a held allocation whose primitive is at the     bench ``test=sets``; lookup model;
        quarter pin all four ways; the head waits            head ignores the pins and avoids only its own   random runs
        at the fifth and the quarter never clears            earlier vertices' ways (spec 5.4, rule 3)
-R2     a lookup one behind an allocation reads    serious   an allocation squashes a younger lookup of the  bench ``test=same_set``; lookup model
-       the old tag row, hits the victim or                  same set and replays it from stage 2
-       restores it in a full-row write                      (spec 5.3)
-R3     a handle compare before stage 4 misses     serious   compare in stage 4 against the live entries,    bench ``test=merge`` and ``test=full``;
+R2     a lookup one behind an allocation reads    serious   a stage-3 lookup behind a stage-4               bench ``test=sets``; lookup model
+       the old tag row, hits the victim or                  tag miss is replayed from stage 2, so no row
+       restores it in a full-row write                      it uses predates an allocation (spec 5.3)
+R3     a handle compare before stage 4 misses     serious   compare in stage 4 against the live entries,    bench ``test=merge`` and ``test=stress``;
        an allocation or keeps a match on an                 every cycle while held; a filled entry takes    lookup model
        entry released meanwhile                             no waiters (spec 5.2, 6.1)
-R4     fills written flit by flit block line      serious   the four data flits are gathered and written    bench ``test=full``; ``workload``
+R4     fills written flit by flit block line      serious   the four data flits are gathered and written    bench ``test=stress``; ``workload``
        reads; line rate falls to about 67%                  in one cycle, reads first (spec 6.3)            mixed line rate
 R5     32 miss entries cover one fill per seven   serious   floor derived from the entry lifetime (38);     bench ``workload``,
        cycles, not six                                      ``MISS_ENTRIES`` is 40 (spec 12.1)              ``miss_fill_interval_cycles``
-R6     an epoch cleared by lclk reset repeats     serious   epoch held on lclk, advanced by each cclk       bench ``test=reset_cclk``; link model
+R6     an epoch cleared by lclk reset repeats     serious   epoch held on lclk, advanced by each cclk       bench ``test=core_reset``; link model
        and lets old responses fill new lines                reset; lclk reset is a link reset; reset
                                                             spacing given (spec 8.3, 9.2)
-R7     a lone reset clears one half of a          serious   each crossing reset as a unit, the lclk half    bench ``test=reset_lclk`` and
-       crossing; old pointers read old flits                held until the cclk half has left reset         ``test=reset_all``; link model
+R7     a lone reset clears one half of a          serious   each crossing reset as a unit, the lclk half    bench ``test=link_reset`` and
+       crossing; old pointers read old flits                held until the cclk half has left reset         ``test=reset_sweep``; link model
                                                             (spec 8.3)
 R8     the four 512-bit read buses do not fit     serious   buses on M6 over the data RAM rows, south row   global route of the first placement
        the middle band                                      flipped, tag RAMs in one row (spec 11)
@@ -62,14 +62,14 @@ the design as it stands.
 =====  =========================================  ========  ==============================================  ==========================================
 Ref    Failing case                               Severity  Fix                                             Cover
 =====  =========================================  ========  ==============================================  ==========================================
-S1     a squash of one set lets a younger lookup  serious   no lookup is issued while stage 4 holds a tag   bench ``test=same_set``; lookup model
+S1     a squash of one set lets a younger lookup  serious   no lookup is issued while stage 4 holds a tag   bench ``test=sets``; lookup model
        to another set overtake it and hold on a             miss, so lookups reach stage 4 in order
        pinned set while the head waits for the              (spec 5.3, rule 1)
        squashed one
-S2     a cclk reset alone clears framing and      serious   framing, credit counts and epoch are cleared    bench ``test=reset_cclk``; link model
+S2     a cclk reset alone clears framing and      serious   framing, credit counts and epoch are cleared    bench ``test=core_reset``; link model
        credits that the running link layer                  only by lclk reset; flits during a cclk reset
        still relies on                                      are dropped with their credits (spec 8.3)
-S3     an lclk reset re-requests a line already   serious   the fill register and flit count are cleared    bench ``test=reset_lclk``; link model
+S3     an lclk reset re-requests a line already   serious   the fill register and flit count are cleared    bench ``test=link_reset``; link model
        held in the fill register; the second                in the cycle in which requested entries return
        response fills a reallocated entry                   to unrequested (spec 6.3)
 S4     port delays taken from the clock port      serious   port budgets count from the mean clock arrival  sign-off ``sdc`` and ``clocks`` checks

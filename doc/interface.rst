@@ -214,15 +214,15 @@ stopped. The test modes are described in the specification, section 10.
 A request asks the remote side for one 64-byte line. Its single flit is laid
 out as follows.
 
-============  ====  ==================================================
-Bits          Name  Value
-============  ====  ==================================================
-127:124       type  4'h1, line request
-123:122       epoch current link epoch (section 6.2)
-121:116       tag   miss-table index, returned in the response
-115:48        0
+============  ======  ==================================================
+Bits          Name    Value
+============  ======  ==================================================
+127:124       type    4'h1, line request
+123:122       epoch   current link epoch (section 6.2)
+121:116       tag     miss-table index, returned in the response
+115:48        \-      0
 47:0          handle
-============  ====  ==================================================
+============  ======  ==================================================
 
 4.2 Response
 ------------
@@ -232,15 +232,15 @@ one response are contiguous on ``lrx``: no flit of another response comes
 between them, although cycles without ``lrx_valid`` may. Responses may come
 in any order.
 
-============  ====  ==================================================
-Bits          Name  Value of the header flit
-============  ====  ==================================================
-127:124       type  4'h2, line response
-123:122       epoch the request's epoch
-121:116       tag   the request's tag
-115:48        0
-47:0          handle the request's handle
-============  ====  ==================================================
+============  ======  ==================================================
+Bits          Name    Value of the header flit
+============  ======  ==================================================
+127:124       type    4'h2, line response
+123:122       epoch   the request's epoch
+121:116       tag     the request's tag
+115:48        \-      0
+47:0          handle  the request's handle
+============  ======  ==================================================
 
 Data flit k (k = 0 to 3) carries bits 128k+127 to 128k of the line, so the
 line's byte 0 is in bits 7:0 of data flit 0.
