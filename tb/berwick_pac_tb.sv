@@ -177,6 +177,10 @@ module berwick_pac_tb;
   bit [63:0]   test_rng = 64'h0;
   bit [63:0]   drive_rng = 64'h0;
   real         watchdog_ns = 400000.0;
+
+  // The behavioral model fills at once and keeps line copies in its queue,
+  // so it has no pin hold and no fill waiting behind bank reads.
+  bit          behavioral = 0;
   int          quiet_timeout = 100000;
 
   // ==========================================================================
@@ -741,6 +745,62 @@ module berwick_pac_tb;
     apb_read(REG_STATUS, value, error);
   endtask
 
+  task automatic report_case(string name, string what);
+    $display("CASE %s checked %s", name, what);
+  endtask
+
+  // Stops the run when the lines expected are not all delivered in time
+  task automatic drain(string where, int limit);
+    int waited;
+    waited = 0;
+    while (prim_queue.size() > 0 || offering || u_score.pending_lines > 0) begin
+      @(posedge cclk);
+      waited++;
+      if (waited > limit) begin
+        fail(where, $sformatf("%0d lines still expected after %0d cycles (cycle %0d), %0d primitives not accepted",
+                              u_score.pending_lines, limit, ccount, prim_queue.size() + int'(offering)));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(string where, int unsigned count, int limit);
+    int waited;
+    waited = 0;
+    while (u_score.prims_cgen < count) begin
+      @(posedge cclk);
+      waited++;
+      if (waited > limit) begin
+        fail(where, $sformatf("%0d of %0d primitives accepted after %0d cycles (cycle %0d)",
+                              u_score.prims_cgen, count, limit, ccount));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  function automatic int unsigned requests_of(bit [47:0] handle);
+    return u_link.request_count.exists(handle) ? u_link.request_count[handle] : 0;
+  endfunction
+
+  // Queue entry of the next primitive, valid while no primitive is pending
+  function automatic int tail_entry();
+    return int'(u_score.prims_cgen % 128);
+  endfunction
+
+  // Pads with hit primitives until the next primitive takes queue entry
+  // `entry`, then lets them drain
+  task automatic queue_to(string where, int entry, bit [47:0] hit0, bit [47:0] hit1, bit [47:0] hit2);
+    int count;
+    count = (entry - tail_entry() + 128) % 128;
+    for (int p = 0; p < count; p++)
+      push(hit0, hit1, hit2);
+    drain(where, 3000);
+    if (tail_entry() != entry)
+      fail(where, $sformatf("queue at entry %0d, expected %0d", tail_entry(), entry));
+  endtask
+
   task automatic warm_up();
     for (int i = 0; i < 86; i++)
       push(warm[(3*i) % 256], warm[(3*i+1) % 256], warm[(3*i+2) % 256]);
@@ -941,6 +1001,190 @@ module berwick_pac_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases: queue fence, head override and squash
+  // ==========================================================================
+
+  int fence_lead = 8;
+
+  task automatic case_fence_order(bit [47:0] pad [8]);
+    int unsigned base;
+    int unsigned headers;
+    int          entry;
+    int          released;
+    int          accepted;
+    int          waited;
+    bit [47:0]   line;
+
+    u_link.round_trip = 8;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    ready_mode = 0;
+    wait_quiet("fence order");
+    for (int r = 0; r < 8; r++) begin
+      // Head held at a miss in the last entry of its quarter
+      entry = ((tail_entry() / 32 + 1) * 32 + 31) % 128;
+      queue_to("fence order", entry, pad[0], pad[1], pad[2]);
+      line = cold_at(8'(210 + r));
+      u_link.idle_pct = 100;
+      base = u_score.prims_cgen;
+      headers = u_link.headers_total;
+      push(line, pad[3], pad[4]);
+
+      // Hits until the tail stops at the first entry of the head's quarter
+      for (int p = 0; p < 96; p++)
+        push(pad[p % 8], pad[(p + 1) % 8], pad[(p + 5) % 8]);
+      wait_accepted("fence order", base + 97, 2000);
+      waited = 0;
+      while (requests_of(line) == 0 && waited < 500) begin
+        @(posedge cclk);
+        waited++;
+      end
+      cycles(20);
+      if (requests_of(line) != 1)
+        fail("fence order", $sformatf("head miss %h requested %0d times", line, requests_of(line)));
+      if (u_link.headers_total != headers || u_score.pending_lines != 3 * 97)
+        fail("fence order", $sformatf("round %0d: %0d lines expected with the head held, %0d headers sent",
+                                      r, u_score.pending_lines, u_link.headers_total - headers));
+
+      // Response released, then two primitives that meet the fence
+      u_score.mark_first = u_score.lines_total + 1;
+      released = ccount;
+      u_link.idle_pct = 0;
+      cycles(fence_lead + 8 - r);
+      if (r % 2 == 0) begin
+        push(pad[6], line, pad[7]);
+        push(line, line, pad[5]);
+      end else begin
+        push(line, pad[6], line);
+        push(pad[7], pad[2], line);
+      end
+      wait_accepted("fence order", base + 99, 2000);
+      accepted = ccount - released;
+      drain("fence order", 3000);
+      $display("fence order round %0d: last primitive accepted %0d cycles after the release, head line after %0d",
+               r, accepted, u_score.mark_first_at - released);
+    end
+    wait_quiet("fence order");
+    check_counters("fence order");
+    report_case("lookup_queue_fence_order", "8 response releases against a full queue, order and data of 8 x 99 primitives");
+  endtask
+
+  task automatic case_head_override(bit [47:0] pad [8]);
+    int offsets [3] = '{2, 17, 31};
+
+    ready_mode = 0;
+    u_link.round_trip = 30;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    wait_quiet("head override");
+    for (int r = 0; r < 3; r++) begin
+      bit [7:0]    index;
+      bit [47:0]   line [4];
+      bit [47:0]   fresh;
+      int          head;
+      int unsigned hit0;
+      int unsigned miss0;
+      int unsigned merge0;
+
+      // Four lines in the four ways of one set
+      index = 8'(221 + 5 * r);
+      for (int w = 0; w < 4; w++)
+        line[w] = cold_at(index);
+      push(line[0], line[1], line[2]);
+      push(line[3], pad[0], pad[1]);
+      drain("head override", 3000);
+
+      // Two primitives pin all four ways, and the head stops after them in
+      // the same quarter
+      head = ((tail_entry() / 32 + 1) * 32 + offsets[r]) % 128;
+      queue_to("head override", (head + 126) % 128, pad[2], pad[3], pad[4]);
+      check_counters("head override");
+      hit0 = count_hit;
+      miss0 = count_miss;
+      merge0 = count_merge;
+      push(line[0], line[1], pad[5]);
+      push(line[2], line[3], pad[6]);
+      drain("head override", 3000);
+      if (tail_entry() != head)
+        fail("head override", $sformatf("head at entry %0d, expected %0d", tail_entry(), head));
+
+      // Vertex 0 misses in the pinned set with the queue empty
+      fresh = cold_at(index);
+      case (r)
+        0: push(fresh, pad[7], pad[0]);
+        1: push(fresh, cold_at(index), line[1]);
+        default: push(fresh, line[0], cold_at(index));
+      endcase
+      drain("head override", 2000);
+      check_counters("head override");
+      if (count_hit < hit0 + 6 || count_miss < miss0 + 1 || count_merge != merge0)
+        fail("head override", $sformatf("round %0d: %0d hits, %0d misses, %0d merges added",
+                                        r, count_hit - hit0, count_miss - miss0, count_merge - merge0));
+      if (r == 0)
+        expect_counts("head override", hit0 + 8, miss0 + 1, merge0);
+      if (requests_of(fresh) != 1)
+        fail("head override", $sformatf("vertex 0 handle %h requested %0d times", fresh, requests_of(fresh)));
+    end
+    report_case("lookup_head_override_vertex0", "vertex 0 misses into 3 fully pinned sets at head entries 2, 17 and 31 of a quarter");
+  endtask
+
+  task automatic case_squash_other_set(bit [47:0] pad [8]);
+    u_link.round_trip = 30;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    ready_mode = 0;
+    for (int r = 0; r < 4; r++) begin
+      bit [47:0] way [4];
+      bit [47:0] head_line;
+      bit [47:0] b;
+      bit [47:0] c;
+      bit [47:0] d;
+
+      // A fresh quarter, so no older pin is left in bank 1 set 9
+      wait_quiet("squash");
+      queue_to("squash", ((tail_entry() / 32 + 1) * 32) % 128, pad[0], pad[1], pad[2]);
+      for (int w = 0; w < 4; w++)
+        way[w] = cold_at(8'd37);
+      push(way[0], way[1], way[2]);
+      push(way[3], pad[0], pad[1]);
+      drain("squash", 3000);
+
+      // Queue held by the sink or by a miss at the head
+      b = cold_at(8'd20);
+      c = cold_at(8'd20);
+      d = cold_at(8'd37);
+      head_line = cold_at(8'(240 + r));
+      if (r % 2 == 0)
+        ready_mode = 3;
+      else begin
+        u_link.idle_pct = 100;
+        push(head_line, pad[2], pad[3]);
+      end
+      push(way[0], way[1], pad[4]);
+      push(way[2], way[3], pad[5]);
+      push(pad[6], b, c);
+      if (r < 2)
+        push(d, pad[7], way[0]);
+      else
+        push(pad[7], d, way[1]);
+      cycles(300);
+      if (requests_of(b) != 1 || requests_of(c) != 1 || (requests_of(d) != 0 && !behavioral))
+        fail("squash", $sformatf("round %0d: requests b %0d, c %0d, d %0d with bank 1 set 9 pinned, expected 1, 1, 0",
+                                 r, requests_of(b), requests_of(c), requests_of(d)));
+      ready_mode = 0;
+      u_link.idle_pct = 0;
+      drain("squash", 3000);
+      if (requests_of(d) != 1)
+        fail("squash", $sformatf("round %0d: handle d requested %0d times", r, requests_of(d)));
+    end
+    wait_quiet("squash");
+    check_counters("squash");
+    report_case("squash_order_other_set",
+                behavioral ? "b, c missing in bank 0 set 5 ahead of d in bank 1 set 9, 4 rounds, order and data"
+                           : "b, c missing in bank 0 set 5 ahead of d held on pinned bank 1 set 9, 4 rounds, order and data");
+  endtask
+
+  // ==========================================================================
   // Test: lines of one set
   // ==========================================================================
 
@@ -1022,6 +1266,10 @@ module berwick_pac_tb;
       push(pool[pick(test_rng, pool.size())], pool[pick(test_rng, pool.size())], pool[pick(test_rng, pool.size())]);
     wait_quiet("crowded sets");
     check_counters("crowded sets");
+
+    case_fence_order(pad);
+    case_head_override(pad);
+    case_squash_other_set(pad);
   endtask
 
   // ==========================================================================
@@ -1376,6 +1624,226 @@ module berwick_pac_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases: cclk reset against the link
+  // ==========================================================================
+
+  task automatic credits_back(string where, int limit);
+    int waited;
+    waited = 0;
+    while (u_link.link_credits != RX_ROOM && waited < limit) begin
+      @(posedge lclk);
+      waited++;
+    end
+    if (u_link.link_credits != RX_ROOM)
+      fail(where, $sformatf("link layer holds %0d of %0d receive credits %0d lclk cycles on (cycle %0d)",
+                            u_link.link_credits, RX_ROOM, limit, u_link.lcycle));
+  endtask
+
+  task automatic wait_flit(string where, bit [47:0] handle, int index);
+    int waited;
+    waited = 0;
+    while (!(u_link.sending && u_link.active.handle == handle && u_link.flit_index == index)) begin
+      @(posedge lclk);
+      waited++;
+      if (waited > 3000) begin
+        fail(where, $sformatf("response of %h never reached flit %0d", handle, index));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_request(string where, bit [47:0] handle, int unsigned count, int limit);
+    int waited;
+    waited = 0;
+    while (requests_of(handle) < count && waited < limit) begin
+      @(posedge cclk);
+      waited++;
+    end
+    if (requests_of(handle) != count)
+      fail(where, $sformatf("handle %h requested %0d times, expected %0d (cycle %0d)",
+                            handle, requests_of(handle), count, ccount));
+  endtask
+
+  task automatic case_request_fifo_reset();
+    int starts [3] = '{0, 6, 13};
+    int presend [3] = '{3, 5, 6};
+
+    u_link.round_trip = 400;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    ready_mode = 0;
+    for (int r = 0; r < 3; r++) begin
+      bit [47:0]   handles [$];
+      bit [47:0]   waiting [$];
+      int unsigned prior [$];
+      int unsigned sent;
+      int unsigned base;
+      int unsigned at_grace;
+      int          asserted;
+      int          leak_at;
+
+      // Pointers known from an lclk reset flush, then a few requests sent
+      // and the rest held for want of credits
+      wait_quiet("request fifo reset");
+      u_link.credit_mode = 3;
+      u_link.credit_grants = 0;
+      link_reset(LCLK_RESET_MIN);
+      cycles(100);
+      sent = u_link.requests_total;
+      u_link.credit_grants = presend[r];
+      for (int i = 0; i < 12; i++)
+        handles.push_back(cold());
+      base = u_score.prims_cgen;
+      for (int p = 0; p < 4; p++)
+        push(handles[3*p], handles[3*p+1], handles[3*p+2]);
+      wait_accepted("request fifo reset", base + 4, 2000);
+      cycles(200);
+      if (u_link.requests_total - sent != presend[r])
+        fail("request fifo reset", $sformatf("%0d requests for %0d credits", u_link.requests_total - sent, presend[r]));
+      foreach (handles[i])
+        if (requests_of(handles[i]) == 0)
+          waiting.push_back(handles[i]);
+
+      // Reset, credits every cycle from an offset after its start
+      core_reset_start(CCLK_RESET_MIN);
+      asserted = u_link.lcycle;
+      sent = u_link.requests_total;
+      lcycles(starts[r]);
+      u_link.credit_mode = 0;
+      while (u_link.lcycle < asserted + 16)
+        @(posedge lclk);
+      at_grace = u_link.requests_total;
+      leak_at = u_link.last_request_at;
+      wait_ready();
+
+      // The waiting handles as new misses
+      foreach (waiting[i])
+        prior.push_back(requests_of(waiting[i]));
+      for (int i = 0; i < waiting.size(); i += 3)
+        push(waiting[i], waiting[(i + 1) % waiting.size()], waiting[(i + 2) % waiting.size()]);
+      wait_accepted("request fifo reset", 1, 500);
+      if (u_link.requests_total != at_grace)
+        fail("request fifo reset", $sformatf("round %0d: %0d request flits between the cclk reset and the first miss after it",
+                                             r, u_link.requests_total - at_grace));
+      if (u_link.requests_current != 0)
+        fail("request fifo reset", $sformatf("round %0d: %0d requests of the new epoch before the first miss after the reset",
+                                             r, u_link.requests_current));
+      drain("request fifo reset", 3000);
+      foreach (waiting[i])
+        if (requests_of(waiting[i]) != prior[i] + 1)
+          fail("request fifo reset", $sformatf("round %0d: handle %h requested %0d times after the reset",
+                                               r, waiting[i], requests_of(waiting[i]) - prior[i]));
+      $display("request fifo reset round %0d: %0d requests held, %0d sent in the first 16 lclk cycles of the reset, the last %0d cycles after its start",
+               r, waiting.size(), at_grace - sent, (at_grace == sent) ? 0 : leak_at - asserted);
+      wait_quiet("request fifo reset");
+      check_counters("request fifo reset");
+    end
+    report_case("link_cclk_reset_request_fifo", "3 cclk resets with 6 to 9 requests held, no flit until a new miss, one request per handle");
+  endtask
+
+  task automatic case_mid_response_reset();
+    bit [47:0]   old_line;
+    bit [47:0]   next_line;
+    int unsigned headers;
+    int          waited;
+
+    u_link.round_trip = 40;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    u_link.credit_mode = 0;
+    wait_quiet("mid response");
+    while (ccount < creset_release + CCLK_RESET_GAP + 1)
+      @(posedge cclk);
+
+    // Header delivered, data flits held by the link layer
+    old_line = cold();
+    u_link.pause_at_flit = 1;
+    push(old_line, old_line, old_line);
+    wait_flit("mid response", old_line, 1);
+    cycles(12);
+    core_reset(CCLK_RESET_MIN);
+    wait_ready();
+
+    // Old data flits after the reset, the next response right behind them
+    next_line = cold();
+    push(next_line, next_line, next_line);
+    wait_request("mid response", next_line, 1, 500);
+    while (u_link.lcycle < u_link.last_request_at + u_link.round_trip - 4)
+      @(posedge lclk);
+    headers = u_link.headers_total;
+    u_link.pause_at_flit = -1;
+    waited = 0;
+    while (u_link.headers_total == headers && waited < 200) begin
+      @(posedge lclk);
+      waited++;
+    end
+    if (u_link.finished_handle != old_line || u_link.last_header_at - u_link.finished_at > 3)
+      fail("mid response", $sformatf("next header at lclk cycle %0d, old data flits ended at %0d",
+                                     u_link.last_header_at, u_link.finished_at));
+    drain("mid response", 1000);
+    credits_back("mid response", 200);
+    wait_quiet("mid response");
+    check_counters("mid response");
+    report_case("link_cclk_reset_mid_response", "4 data flits after a cclk reset dropped with credits, next response accepted");
+  endtask
+
+  task automatic case_partial_response_credits();
+    bit [47:0]   line;
+    int unsigned sent;
+
+    u_link.round_trip = 40;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    wait_quiet("partial response");
+
+    // Transmit count of exactly five credits
+    u_link.credit_mode = 3;
+    u_link.credit_grants = 0;
+    link_reset(LCLK_RESET_MIN);
+    cycles(100);
+    u_link.credit_grants = 5;
+    while (ccount < creset_release + CCLK_RESET_GAP + 1)
+      @(posedge cclk);
+
+    // Header and two data flits in, then cclk reset alone
+    line = cold();
+    u_link.pause_at_flit = 3;
+    push(line, line, line);
+    wait_flit("partial response", line, 3);
+    cycles(12);
+    core_reset_start(CCLK_RESET_MIN);
+    cycles(4);
+    u_link.pause_at_flit = -1;
+    while (!(creset_left == 0))
+      @(posedge cclk);
+    wait_ready();
+    if (u_link.tx_held != 4)
+      fail("partial response", $sformatf("link layer counts %0d transmit credits, expected 4", u_link.tx_held));
+
+    // Four requests on the credits kept, the fifth waits for a grant
+    sent = u_link.requests_total;
+    push(line, cold(), cold());
+    push(cold(), line, cold());
+    cycles(600);
+    if (u_link.requests_total - sent != 4)
+      fail("partial response", $sformatf("%0d requests sent on 4 credits kept across the cclk reset",
+                                         u_link.requests_total - sent));
+    u_link.credit_mode = 0;
+    drain("partial response", 3000);
+    if (requests_of(line) != 2)
+      fail("partial response", $sformatf("handle %h requested %0d times, expected 2", line, requests_of(line)));
+    credits_back("partial response", 200);
+
+    // Same set again
+    push(line, cold_at(index_of(line)), line);
+    drain("partial response", 3000);
+    wait_quiet("partial response");
+    check_counters("partial response");
+    report_case("cclk_reset_partial_response_credits", "2 data flits after a cclk reset, line refetched, receive credits back, 4 transmit credits kept");
+  endtask
+
+  // ==========================================================================
   // Test: cclk reset alone
   // ==========================================================================
 
@@ -1446,6 +1914,141 @@ module berwick_pac_tb;
     wait_quiet("back to back");
     check_counters("back to back");
     $display("back-to-back cclk resets: %0d old responses dropped", u_link.responses_stale - stale0);
+
+    case_request_fifo_reset();
+    case_mid_response_reset();
+    case_partial_response_credits();
+  endtask
+
+  // ==========================================================================
+  // Directed cases: lclk reset against responses
+  // ==========================================================================
+
+  task automatic case_response_fifo_reset();
+    u_link.round_trip = 30;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    u_link.credit_mode = 0;
+    ready_mode = 0;
+    for (int k = 0; k < 10; k++) begin
+      bit [47:0]   x;
+      bit [47:0]   y;
+      int unsigned resets;
+      int          repeats;
+      int          waited;
+
+      // One response first, so the FIFO pointers are away from zero
+      wait_quiet("response fifo reset");
+      push(cold(), cold(), any_warm());
+      drain("response fifo reset", 2000);
+
+      // Reset seen with flit k of the next response
+      x = cold();
+      y = cold();
+      u_link.must_repeat.delete();
+      resets = u_link.link_resets;
+      u_link.header_reset_offset = k;
+      push(x, y, any_warm());
+      waited = 0;
+      while (u_link.link_resets == resets && waited < 2000) begin
+        @(posedge lclk);
+        waited++;
+      end
+      if (u_link.link_resets == resets)
+        fail("response fifo reset", $sformatf("offset %0d: no lclk reset placed", k));
+      repeats = u_link.must_repeat.size();
+      drain("response fifo reset", 3000);
+      wait_quiet("response fifo reset");
+      foreach (u_link.must_repeat[handle])
+        fail("response fifo reset", $sformatf("offset %0d: handle %h not requested again after the lclk reset", k, handle));
+      if (k < 4 && repeats == 0)
+        fail("response fifo reset", $sformatf("offset %0d: no response cut by the reset", k));
+
+      // Same lines again, from the cache
+      push(y, x, y);
+      push(x, cold_at(index_of(x)), y);
+      drain("response fifo reset", 3000);
+    end
+    wait_quiet("response fifo reset");
+    check_counters("response fifo reset");
+    report_case("link_lclk_reset_response_fifo", "16-cycle lclk reset at flits 0 to 9 of a response, cut misses requested again, every line its own");
+  endtask
+
+  task automatic case_fill_wait_reset();
+    int delays [2] = '{24, 90};
+
+    u_link.round_trip = 20;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    u_link.credit_mode = 0;
+    ready_mode = 0;
+    for (int r = 0; r < 2; r++) begin
+      bit [47:0]   stream [16];
+      bit [47:0]   other [3];
+      bit [47:0]   line;
+      bit [7:0]    index;
+      int unsigned base;
+      int unsigned responses;
+      int          ahead;
+      int          waited;
+
+      // Lines of bank 2 for the stream, three lines of the missing line's set
+      index = 8'(4 * (40 + r) + 2);
+      for (int j = 0; j < 16; j++)
+        stream[j] = warm[4 * j + 2];
+      for (int i = 0; i < 3; i++)
+        other[i] = cold_at(index);
+      wait_quiet("fill wait");
+      for (int j = 0; j < 6; j++)
+        push(stream[(3 * j) % 16], stream[(3 * j + 1) % 16], stream[(3 * j + 2) % 16]);
+      push(other[0], other[1], other[2]);
+      drain("fill wait", 2000);
+
+      // Queue of bank 2 hits ahead of the miss, sink and link held
+      ready_mode = 3;
+      u_link.idle_pct = 100;
+      base = u_score.prims_cgen;
+      for (int p = 0; p < 90; p++)
+        push(stream[pick(test_rng, 16)], stream[pick(test_rng, 16)], stream[pick(test_rng, 16)]);
+      line = cold_at(index);
+      push(line, stream[0], stream[1]);
+      wait_accepted("fill wait", base + 91, 2000);
+      wait_request("fill wait", line, 1, 500);
+
+      // Reads of bank 2 every cycle, response complete, then the lclk reset
+      ready_mode = 0;
+      cycles(30);
+      responses = u_link.responses_real;
+      u_link.idle_pct = 0;
+      waited = 0;
+      while (u_link.responses_real == responses && waited < 500) begin
+        @(posedge lclk);
+        waited++;
+      end
+      lcycles(delays[r]);
+      ahead = u_score.pending_lines - 3;
+      if (ahead < 30)
+        fail("fill wait", $sformatf("only %0d lines ahead of the miss at the lclk reset", ahead));
+      link_reset(LCLK_RESET_MIN);
+      if (!behavioral)
+        wait_request("fill wait", line, 2, 600);
+      drain("fill wait", 3000);
+
+      // New lines in the set, then every line of it read back
+      push(cold_at(index), other[0], cold_at(index));
+      push(other[1], line, other[2]);
+      drain("fill wait", 2000);
+      push(other[2], other[1], other[0]);
+      push(line, line, other[0]);
+      drain("fill wait", 2000);
+      $display("fill wait round %0d: lclk reset %0d cycles after the response, %0d lines ahead of the miss",
+               r, delays[r], ahead);
+    end
+    wait_quiet("fill wait");
+    check_counters("fill wait");
+    report_case("lclk_reset_fill_register_waiting",
+                behavioral ? "2 lclk resets after a response behind bank 2 reads, refill and set read back"
+                           : "2 lclk resets with a fill waiting behind bank 2 reads, line requested again, set read back");
   endtask
 
   // ==========================================================================
@@ -1540,6 +2143,9 @@ module berwick_pac_tb;
     end
     wait_quiet("reset burst");
     check_counters("reset burst");
+
+    case_response_fifo_reset();
+    case_fill_wait_reset();
   endtask
 
   // ==========================================================================
@@ -1767,6 +2373,7 @@ module berwick_pac_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    behavioral = $test$plusargs("model");
     test_rng = mix64(64'(seed) ^ 64'h7E57_0000_0000_0001);
     drive_rng = mix64(64'(seed) ^ 64'hD21E_0000_0000_0002);
     ready_rng = mix64(64'(seed) ^ 64'hEADE_0000_0000_0003);

@@ -47,6 +47,9 @@ module pac_link_model (
   int        bad_tag_pct   = 0;
   bit        crafted       = 0;
   int        reset_request = 0;
+  int        pause_at_flit = -1;
+  int        header_reset_offset = -1;
+  int        header_reset_length = LCLK_RESET_MIN;
   bit [63:0] seed          = 64'h5DEE_CE66_D1CE_0001;
 
   // ==========================================================================
@@ -80,6 +83,14 @@ module pac_link_model (
   int unsigned my_cgen          = 0;
   bit          link_reset_in_cgen = 0;
   bit          sending          = 0;
+  int          finished_at      = -100;
+  bit [47:0]   finished_handle;
+  int          header_reset_due = -1;
+
+  // Requests per handle, and current-epoch misses that an lclk reset left
+  // without their line, removed again by their next request
+  int unsigned request_count [bit [47:0]];
+  bit          must_repeat [bit [47:0]];
 
   request_t pending [$];
   request_t active;
@@ -152,6 +163,11 @@ module pac_link_model (
     ggen++;
     link_resets++;
     link_reset_in_cgen = 1;
+    foreach (pending[i])
+      if (pending[i].current)
+        must_repeat[pending[i].handle] = 1;
+    if (sending && active_kind == REAL && active.current)
+      must_repeat[active.handle] = 1;
     pending.delete();
     sending = 0;
     tx_held = 0;
@@ -170,6 +186,7 @@ module pac_link_model (
     my_cgen++;
     requests_current = 0;
     link_reset_in_cgen = 0;
+    must_repeat.delete();
     drop_delivered = 0;
     drop_unsure = 0;
     drop_recent.delete();
@@ -198,6 +215,10 @@ module pac_link_model (
 
     requests_total++;
     last_request_at = lcycle;
+    if (request_count.exists(flit[47:0]))
+      request_count[flit[47:0]]++;
+    else
+      request_count[flit[47:0]] = 1;
     request.handle = flit[47:0];
     request.tag = flit[121:116];
     request.epoch = flit[123:122];
@@ -253,6 +274,7 @@ module pac_link_model (
         outstanding_max = count;
       requests_current++;
       last_request_cgen[request.handle] = my_cgen;
+      must_repeat.delete(request.handle);
     end
     requests_checked++;
     pending.push_back(request);
@@ -359,6 +381,8 @@ module pac_link_model (
 
   task automatic finish_response();
     sending = 0;
+    finished_at = lcycle;
+    finished_handle = active.handle;
     case (active_kind)
       REAL: begin
         if (active.current) begin
@@ -473,12 +497,17 @@ module pac_link_model (
     if (!next_low && !port_low) begin
       if (!sending)
         start_response();
-      if (sending && link_credits > 0 && !(flit_index > 0 && pick(seed, 100) < gap_pct)) begin
+      if (sending && link_credits > 0 && flit_index != pause_at_flit &&
+          !(flit_index > 0 && pick(seed, 100) < gap_pct)) begin
         drive_valid = 1;
         drive_flit = flits[flit_index];
         if (flit_index == 0 && active_kind != BAD_TYPE) begin
           headers_total++;
           last_header_at = lcycle + 1;
+        end
+        if (flit_index == 0 && active_kind == REAL && header_reset_offset >= 0) begin
+          header_reset_due = lcycle + header_reset_offset;
+          header_reset_offset = -1;
         end
         link_credits--;
         flit_index++;
@@ -497,6 +526,16 @@ module pac_link_model (
           end
         endcase
     end
+
+    // Link reset placed against a response header; the block sees it
+    // together with the flit driven in this cycle.
+    if (header_reset_due == lcycle && reset_left == 0) begin
+      header_reset_due = -1;
+      reset_left = header_reset_length;
+      lclk_rst_n <= 0;
+      grant = 0;
+    end
+
     grant_driven = grant;
     lrx_valid <= drive_valid;
     lrx_flit <= drive_flit;

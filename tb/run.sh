@@ -8,11 +8,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 variant=rtl
+extra=
 if [ "${1:-}" = "--model" ]; then
   variant=model
+  extra=+model
   shift
 fi
-build=build/tb/$variant
+build=${TB_BUILD:-build/tb}/$variant
 mkdir -p "$build"
 
 # Sources
@@ -59,7 +61,7 @@ for run in "${runs[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/simv" $run +period_ns=0.943 > "$log" 2>&1
+  "$build/obj/simv" $run $extra +period_ns=0.943 > "$log" 2>&1
   code=$?
   stop=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -1)
