@@ -8,7 +8,7 @@ THREADS  ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODES    := func shift capture
-LEFS     := $(shell tclsh <<< 'source flow/config.tcl; puts [join [concat $$tech_lef [lmap vt $$vts {string cat $$lef_dir/asap7sc7p5t_28_$${vt}_1x_220121a.lef}] [lmap name $$macros {string cat $$lef_dir/$$name.lef}]] ,]')
+LEFS     := $(shell tclsh <<< 'source flow/config.tcl; puts [join [concat $$tech_lef [lmap vt [concat $$vts $$repair_vts] {string cat $$lef_dir/asap7sc7p5t_28_$${vt}_1x_220121a.lef}] [lmap name $$macros {string cat $$lef_dir/$$name.lef}]] ,]')
 
 export FLOW_BUILD   := $(CURDIR)/$(FLOW)
 export FLOW_THREADS := $(THREADS)

@@ -29,7 +29,7 @@ proc timer_copy {path} {
 proc liberty_files {corner {timer 1}} {
   set code [dict get $::corner_files $corner]
   set files {}
-  foreach vt $::vts {
+  foreach vt [expr {$timer ? [concat $::vts $::repair_vts] : $::vts}] {
     set flavour [dict get $::vt_suffix $vt]
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz} {
@@ -73,7 +73,7 @@ proc read_kit {} {
   source $::platform/liberty_suppressions.tcl
   suppress_message STA 1111
   read_lef $::tech_lef
-  foreach vt $::vts {
+  foreach vt [concat $::vts $::repair_vts] {
     read_lef $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach name $::macros {

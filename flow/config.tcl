@@ -24,6 +24,9 @@ set macros {
 # Threshold flavours: the first gives the flip-flops. The RTL's clock gate is
 # the RVT ICG, so R is always loaded.
 set vts           {L R}
+# SLVT is offered to timing repair only, so that synthesis cannot spread it
+# and its share stays far below the 28% limit.
+set repair_vts    {SL}
 set vt_suffix     {L LVT R RVT SL SLVT}
 set corner_files  {slow SS typical TT fast FF}
 
@@ -124,3 +127,6 @@ set buffer_ports     1
 # Global route
 # ----------------------------------------------------------------------------
 set groute_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+# A route that still overflows after ten extra passes will not converge; it
+# stops there and leaves its congestion report for diagnosis.
+set groute_overflow_iterations 10

@@ -14,7 +14,8 @@ foreach {layer adjustment} $groute_adjust {
 # Route
 set reports $build_dir/reports
 sta::redirect_file_begin $reports/groute_usage.txt
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $groute_overflow_iterations
 sta::redirect_file_end
 puts [exec cat $reports/groute_usage.txt]
 

@@ -128,6 +128,7 @@ module pac_miss_table #(
 
   logic               do_allocate;
   logic               do_merge;
+  logic               commit;
   logic               request_load;
   logic               fill_done;
   logic [5:0]         fill_entry;
@@ -146,7 +147,7 @@ module pac_miss_table #(
     logic [1:0]  way;
 
     assign entry_allocate[entry] = do_allocate && allocate_onehot[entry];
-    assign entry_merge[entry]    = do_merge && entry_match[entry];
+    assign entry_merge[entry]    = commit && entry_match[entry];
     assign entry_request[entry]  = request_load && request_onehot[entry];
     assign entry_fill[entry]     = fill_done && fill_entry == 6'(entry);
     assign entry_release[entry]  = release_valid && release_index == 6'(entry);
@@ -347,7 +348,6 @@ module pac_miss_table #(
   logic [5:0]  merge_entry;
   logic        need_allocate;
   logic        allocate_ok;
-  logic        commit;
   logic        do_hit;
   logic [1:0]  commit_way;
   logic [15:0] commit_reference;
@@ -407,13 +407,22 @@ module pac_miss_table #(
 
   assign merge         = |entry_match;
   assign merge_entry   = encode(entry_match);
-  assign need_allocate = !merge && !s4_tag_hit;
+  // An unfilled entry's line is pinned by its own waiters and its tag row was
+  // written before any later lookup read it, so a tag miss never matches an
+  // unfilled entry. Allocation then follows the registered tag result, which
+  // keeps the handle compare out of the hold and commit logic.
+  assign need_allocate = !s4_tag_hit;
   assign allocate_ok   = |allocate_onehot && below_limit && |eligible;
   assign s4_hold       = s4_valid && (fence || (need_allocate && !allocate_ok));
   assign commit        = s4_valid && !s4_hold;
   assign do_merge      = commit && merge;
   assign do_hit        = commit && !merge && s4_tag_hit;
   assign do_allocate   = commit && need_allocate;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && s4_valid && !s4_tag_hit)
+      assert (!merge);
+  end
 
   always_comb begin
     if (merge) begin
