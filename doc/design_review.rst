@@ -45,7 +45,7 @@ R7     a lone reset clears one half of a          serious   each crossing reset 
                                                             (spec 8.3)
 R8     the four 512-bit read buses do not fit     serious   buses on M6 over the data RAM rows, south row   global route of the first placement
        the middle band                                      flipped, tag RAMs in one row (spec 11)
-R9     OCC counters and scan_en synchronizers     minor     left out of the chains and listed (spec 10.4)   scan shift simulation (not built yet)
+R9     OCC counters and scan_en synchronizers     minor     left out of the chains and listed (spec 10.5)   scan shift simulation (not built yet)
        cannot shift on tclk
 R10    cclk insertion is tight from a north-edge  minor     pin at the middle of the north edge, trunk on   insertion script on the first clock tree
        pin                                                  M5 to M7 (spec 11)                              (not built yet)
@@ -72,8 +72,9 @@ S2     a cclk reset alone clears framing and      serious   framing, credit coun
 S3     an lclk reset re-requests a line already   serious   the fill register and flit count are cleared    bench ``test=link_reset``; link model
        held in the fill register; the second                in the cycle in which requested entries return
        response fills a reallocated entry                   to unrequested (spec 6.3)
-S4     port delays taken from the clock port      serious   port budgets count from the mean clock arrival  sign-off ``sdc`` and ``clocks`` checks
-       leave no room for the 350 ps insertion               at the registers, as the limits state
+S4     port delays taken from the clock port      serious   port budgets count from the mean clock arrival  early sign-off ``sdc`` check passes; the
+       leave no room for the 350 ps insertion               at the registers, as the limits state (spec     full ``clocks`` and ``slack`` checks wait
+                                                            10.4)                                           for a routed layout (not run yet)
 =====  =========================================  ========  ==============================================  ==========================================
 
 4. Findings of the protocol models

@@ -463,7 +463,35 @@ both pulses full width. The counter has no reset and returns to idle while
 has no two-input clock mux), so the constraints find their pins by name. The controller's delay counts within the 350 ps
 insertion limit.
 
-10.4 Scan
+10.4 Port timing
+----------------
+
+Every port budget of the interface counts from the mean clock arrival at the
+registers of the port's clock, not from the clock pin. Counted from the pin,
+the insertion delay would come out of every budget: at the full 350 ps cap
+``exp_out_`` would keep 943 - 520 - 30 - 350 = 43 ps for clock to output,
+buffer and derate, and every input with a minimum delay of 0 would need about
+350 ps of added hold delay. With the mean arrival as reference the insertion
+cancels, and what each group can afford is the skew of its registers from
+that mean. The placed slack of run 1, divided by the 1.05 late derate, gives
+the margins below.
+
+================  ==============  =======================================
+Output group      Slack (ps)      Skew it can afford from the mean (ps)
+================  ==============  =======================================
+``prim_``         264             251
+``attr_``         156             148
+``exp_out_``      200             190
+``ltx_``          323             307
+``lrx_``          298             283
+================  ==============  =======================================
+
+Inputs keep a hold margin of 3 to 81 ps against the mean before the clock
+tree (``lrx_`` 3.1 ps and ``prim_`` 3.4 ps are the least), so hold repair
+after the tree adds only a few delay cells at the ports. The neighbours'
+constraints must use the same reference.
+
+10.5 Scan
 ---------
 
 Scan flip-flops are inserted by the project's own odb script, because

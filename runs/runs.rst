@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. runs.rst: table of flow runs of berwick_pac
+.. ===========================================================================
+
+==================
+Berwick-PAC Runs
+==================
+
+1. Table
+========
+
+Each row is one run of the flow. Setup is at the slow corner and hold at the
+fast corner, with ideal clocks before the clock tree. Area is the standard
+cell area of the scan netlist. A dash means the stage was not reached.
+
+===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
+Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
+===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
+1    working   placement        -246.2      -1,102.3    -9.7       \-              \-     9,616      r01_first_netlist.rst
+2    working   global route     -43.0       -8.2        -9.9       not finished    \-     9,759      r02_second_netlist.rst
+3    21499ed   global route     -122.6      -93.5       -6.1       4,507           \-     9,793      r03_final_rtl_placement.rst
+===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
+
+Runs 1 and 2 used RTL from the working tree before it was committed; run 1's
+netlist is older than commit ``21499ed`` by the pipeline changes of run 1's
+record, and run 2's by the deadlock fix.
