@@ -24,9 +24,10 @@ set macros {
 # Threshold flavours: the first gives the flip-flops. The RTL's clock gate is
 # the RVT ICG, so R is always loaded.
 set vts           {L R}
-# SLVT is offered to timing repair only, so that synthesis cannot spread it
-# and its share stays far below the 28% limit.
-set repair_vts    {SL}
+# Flavours offered to timing repair only, which synthesis does not see. SLVT
+# (SL) keeps its share far below the 28% limit this way; it stays off until a
+# placement with it has been measured.
+set repair_vts    {}
 set vt_suffix     {L LVT R RVT SL SLVT}
 set corner_files  {slow SS typical TT fast FF}
 

@@ -94,9 +94,14 @@ dict for {clock names} $members {
     set up    [lsort -integer -increasing -index 2 [lrange $strip $half end]]
     set chain [lmap entry [concat $down $up] { lindex $entry 0 }]
     # A synchronizer's first stage may feed nothing but its second stage, so
-    # it never ends a chain.
+    # it never ends a chain. It moves to the chain's start instead, since two
+    # such stages can meet at the end.
+    set moves 0
     while {[string match $sync_first_stage [lindex $chain end]]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+      if {[incr moves] > [llength $chain]} {
+        error "scan chain $index of $clock holds only synchronizer first stages"
+      }
+      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
     }
     set x [expr {[lindex [centre [lindex $chain 0]] 0] + [lindex [centre [lindex $chain end]] 0]}]
     lappend ordered [list $x $clock $chain]

@@ -19,6 +19,7 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 1    working   placement        -246.2      -1,102.3    -9.7       \-              \-     9,616      r01_first_netlist.rst
 2    working   global route     -43.0       -8.2        -9.9       not finished    \-     9,759      r02_second_netlist.rst
 3    21499ed   global route     -122.6      -93.5       -6.1       4,507           \-     9,793      r03_final_rtl_placement.rst
+4    4c51dd2   global place     \-          \-          \-         \-              \-     9,769      r04_scan_stitch_hang.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Runs 1 and 2 used RTL from the working tree before it was committed; run 1's

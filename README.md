@@ -41,7 +41,7 @@ Every figure below names the run that made it; the runs are described in
 | Hold, fast corner, placed | no negative slack | -6.1 ps before the clock tree | run 3, 21499ed |
 | Global route overflow | 0 | 4,507 gcell edges | run 3, 21499ed |
 | Starting utilization | 48% | 48.00% (core 338.3 x 241.7 um) | run 3, 21499ed |
-| SLVT share of cells | at most 28% | 0% in run 3 (SLVT offered to repair from 4c51dd2) | run 3, 21499ed |
+| SLVT share of cells | at most 28% | 0% (no SLVT cell is offered to the flow yet) | run 3, 21499ed |
 | Skew per domain | 80 ps | no clock tree yet | |
 | Insertion delay | at most 350 ps | no clock tree yet | |
 | Static IR drop | 3% per rail | not run | |
@@ -59,7 +59,8 @@ CI.
 Open:
 
 - placed timing: run 3 misses the -47 ps placement target at -122.6 ps; the
-  stage-4 change of commit 4c51dd2 is being measured in run 4;
+  stage-4 change of commit 4c51dd2 is not measured yet, because run 4 stopped
+  in a scan-stitch loop that is now mended (runs/r04_scan_stitch_hang.rst);
 - global route overflows by 4,507 in one strip over the third data-RAM pair
   (runs/r03_final_rtl_placement.rst), so R8 is not closed;
 - the mutant draw stops at its clean run, because one bench run fails on the
