@@ -25,3 +25,12 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 Runs 1 and 2 used RTL from the working tree before it was committed; run 1's
 netlist is older than commit ``21499ed`` by the pipeline changes of run 1's
 record, and run 2's by the deadlock fix.
+
+2. Miss-table size
+==================
+
+The specification's floor is 38 entries (section 12.1), and the accepted range
+is 24 to 48. Every synthesis so far, with 40 entries, gave more than 50,000
+cells (64,234 to 65,161), so the rule of the floor and the nearest count to
+50,000 points to 38. ``MISS_ENTRIES`` is still 40, and the change to 38 waits
+for a placement that compares the two.
