@@ -6,6 +6,10 @@ SHELL    := /bin/bash
 FLOW     := build/flow
 THREADS  ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# The route and ECO stages may run with another thread count; a stage repeats
+# exactly only at the thread count it ran with.
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_OR := FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODES    := func shift capture
 LEFS     := $(shell tclsh <<< 'source flow/config.tcl; puts [join [concat $$tech_lef [lmap vt [concat $$vts $$repair_vts] {string cat $$lef_dir/asap7sc7p5t_28_$${vt}_1x_220121a.lef}] [lmap name $$macros {string cat $$lef_dir/$$name.lef}]] ,]')
@@ -59,11 +63,13 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl > $(FLOW)/pdn.log 2>&1,Floorplan|Power)
 
 # Timing of every mode at a stage: $(call timing,STAGE)
+# The three modes are timed side by side, each session with two threads; the
+# stage fails when any of them fails.
+REPORT_OR := openroad -exit -no_init -threads 2
 define timing
-	for mode in $(MODES); do \
-	  FLOW_STAGE=$(1) FLOW_MODE=$$mode $(OPENROAD) flow/report_timing.tcl \
-	    > $(FLOW)/timing_$(1)_$$mode.log 2>&1 || exit 1; \
-	done && \
+	printf '%s\n' $(MODES) | xargs -P 3 -I {} sh -c \
+	  'FLOW_STAGE=$(1) FLOW_MODE={} $(REPORT_OR) flow/report_timing.tcl > $(FLOW)/timing_$(1)_{}.log 2>&1 || \
+	   { echo "timing $(1) {} failed, see $(FLOW)/timing_$(1)_{}.log"; exit 1; }' && \
 	cat $(FLOW)/reports/timing_$(1)_*.txt
 endef
 
@@ -100,22 +106,23 @@ cts: place
 
 route: cts
 	$(call stage,route,$(FLOW)/cts.hash flow/route.tcl $(COMMON),\
-	  $(OPENROAD) flow/route.tcl > $(FLOW)/route.log 2>&1,Placement|Global route|Clock trees|Routing)
+	  $(ROUTE_OR) flow/route.tcl > $(FLOW)/route.log 2>&1,Placement|Global route|Clock trees|Routing)
 
 GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [concat $$vts $$repair_vts] {string cat $$platform/gds/asap7sc7p5t_28_$${vt}_220121a.gds}] ,]')
 
 # Each ECO round reroutes in detail, which takes most of an hour at this size;
 # shift hold is repaired after the tree, so one func round is the default.
-# ECO_MODES= (empty) passes the routed database through unchanged.
+# ECO_MODES= (empty) passes the routed database through unchanged. The list
+# is part of the stage's hash, so a change of it runs the stage again.
 ECO_MODES ?= func
 
 eco: route
-	$(call stage,eco,$(FLOW)/route.hash flow/eco.tcl flow/parasitics.tcl $(COMMON),\
+	$(call stage,eco,$(FLOW)/route.hash flow/eco.tcl flow/parasitics.tcl $(COMMON) <(echo ECO_MODES=$(ECO_MODES)),\
 	  if [ -z "$(strip $(ECO_MODES))" ]; then cp $(FLOW)/6_route.odb $(FLOW)/6_eco.odb; fi && \
 	  for mode in $(ECO_MODES); do \
 	    input=$$( [ $$mode = $(firstword $(ECO_MODES)) ] && echo 6_route || echo 6_eco ); \
 	    FLOW_MODE=$$mode FLOW_ECO_IN=$$input FLOW_LOG=$(FLOW)/eco_$$mode.log \
-	      $(OPENROAD) flow/eco.tcl > $(FLOW)/eco_$$mode.log 2>&1 || exit 1; \
+	      $(ROUTE_OR) flow/eco.tcl > $(FLOW)/eco_$$mode.log 2>&1 || exit 1; \
 	    cat $(FLOW)/reports/eco_$$mode.txt; \
 	  done,Placement|Global route|Clock trees|Routing)
 
