@@ -137,3 +137,38 @@ I7     the clock trunk rule at twice the width    serious   the rule doubles the
        leaves 198 Rect Only violations that the
        detailed router cannot clear (run 10)
 =====  =========================================  ========  ==============================================  ==========================================
+
+6. Findings of the mutation check
+=================================
+
+The sign-off mutation check (draw of 30 mutants over the design and 20 over
+its control logic) leaves the two mutants below alive at commit ``b189e4e``.
+Both were applied by hand to a copy of the RTL and driven with directed
+probes at the ports. Neither can be told apart from the design at its ports
+under the interface's clocking and timing rules, so no test was added and the
+weakness is listed instead. The bench alone catches 26 of 30 of the first
+draw, exactly the bar that binds at a release.
+
+=====  =========================================  ==============================================  ==========================================
+Ref    Mutant                                     Effect at the ports                             Why the bench cannot catch it
+=====  =========================================  ==============================================  ==========================================
+V1     ``config_toggle_seen`` inverted in the     the cclk copy of CONFIG is loaded every cycle   the interface sets only an upper bound of
+       configuration crossing to cclk             rather than after the synchronized toggle, so   8 cclk cycles (Registers section); both
+                                                  a new ``miss_limit`` acts 3 cclk edges after    meet it, with equal values in equal order;
+                                                  the write instead of 5                          the real hazard, a multi-bit value sampled
+                                                                                                  while it changes, needs a delayed model
+V2     ``snap_ack`` follows the request during    a counter snapshot requested while cclk is in   the same synchronizer carries
+       a cclk reset                               reset is acknowledged without being loaded      ``core_reset`` to pclk, which stays high for
+                                                                                                  at least 80 cclk cycles, so the read ends in
+                                                                                                  an error either way, and every later read
+                                                                                                  loads a new snapshot first; only a pclk
+                                                                                                  below about 13 MHz, which the interface
+                                                                                                  rules out, shows it
+=====  =========================================  ==============================================  ==========================================
+
+The probes also found that the bench does not check the 8-cycle bound on a
+new ``miss_limit``: raising the limit is never timed, and a lowered limit is
+checked only once the block is idle, so a crossing of 100 cycles would pass.
+The interface gives no bound from an allocation to its request flit, so the
+bound can be checked from the ports only with a margin taken from the RTL.
+This weakness is open.
