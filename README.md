@@ -145,16 +145,19 @@ bash .ci/run
 ```
 
 It runs `signoff run signoff/berwick_pac.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check, and the flow
-through global placement (`make global`: synthesis, scan, floorplan, power
-grid, global placement, scan stitching and tie cells, with the timing of each
-mode and the check for unconstrained endpoints). On that database it runs the
-early sign-off, the floorplan check (outline, utilization, macros, keep-outs,
-pins against `pins/`, chains, layers), the starting utilization and the scan
-shift simulation. On this machine it took 2,469 s at commit 68ccfba and
-2,646 s at commit b10b740, both while routing runs shared the cores; the
-global stage took 17 minutes of the second, placement and scan stitching
-most of it. That is over the aim of 20 minutes.
+lock,design,bench,coverage,mutants` and the four-state reset check beside
+the flow through global placement (`make global`: synthesis, scan,
+floorplan, power grid, global placement, scan stitching and tie cells, with
+the timing of each mode and the check for unconstrained endpoints). On that
+database it then runs the early sign-off, the floorplan check (outline,
+utilization, macros, keep-outs, pins against `pins/`, chains, layers), the
+starting utilization and the scan shift simulation side by side. At commit
+b189e4e it took 24 min 51 s on this machine with `THREADS=4`, while a
+ten-thread route stage shared the cores; synthesis to the power grid took
+8 minutes, the global stage with its timing reports 14, and the checks of the
+placed design 6. Run one after the other at commits
+68ccfba and b10b740, the same steps took 2,469 s and 2,646 s. The aim of
+20 minutes is still missed.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the
 sign-off command on every group, mode and corner, and then the own checks
