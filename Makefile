@@ -63,11 +63,14 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl > $(FLOW)/pdn.log 2>&1,Floorplan|Power)
 
 # Timing of every mode at a stage: $(call timing,STAGE)
-# The three modes are timed side by side, each session with two threads; the
-# stage fails when any of them fails.
+# The first mode runs alone, since on a routed stage it writes the SPEF that
+# the others read; the other two then run side by side, each session with
+# two threads. The stage fails when any of them fails.
 REPORT_OR := openroad -exit -no_init -threads 2
 define timing
-	printf '%s\n' $(MODES) | xargs -P 3 -I {} sh -c \
+	FLOW_STAGE=$(1) FLOW_MODE=$(firstword $(MODES)) $(REPORT_OR) flow/report_timing.tcl \
+	  > $(FLOW)/timing_$(1)_$(firstword $(MODES)).log 2>&1 && \
+	printf '%s\n' $(wordlist 2,$(words $(MODES)),$(MODES)) | xargs -P 2 -I {} sh -c \
 	  'FLOW_STAGE=$(1) FLOW_MODE={} $(REPORT_OR) flow/report_timing.tcl > $(FLOW)/timing_$(1)_{}.log 2>&1 || \
 	   { echo "timing $(1) {} failed, see $(FLOW)/timing_$(1)_{}.log"; exit 1; }' && \
 	cat $(FLOW)/reports/timing_$(1)_*.txt
