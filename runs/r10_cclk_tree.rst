@@ -198,3 +198,136 @@ spacing only (``flow/route.tcl``); the width stays the layer's own. Run 10
 has no routed database, and run 9's sign-off stays the latest verdict. The
 tree, the test clock branches and the repair before the detailed route are
 unchanged for the next run, which takes run 10's tree database.
+
+7. Detailed route with double spacing
+=====================================
+
+The route stage ran again at commit ``3aede0b`` with 10 threads on the same
+tree database, the trunk rule doubling the spacing only. The global route
+left 5 overflowing gcell edges (43 with the double-width rule) in 21
+minutes. Repair on its parasitics, slow corner for
+setup and fast for hold, func:
+
+=============================  ============  ============
+Step                           Setup (ps)    Hold (ps)
+=============================  ============  ============
+after the global route         -172.5        -43.2
+after repair                   -80.2         -29.1
+=============================  ============  ============
+
+The repair buffered 148 nets for slew (247 buffers), worked on all 3,069
+setup endpoints (118 buffers, 1,297 cells resized of which 1,025 to a faster
+flavour, 12 clones) and found 778 hold endpoints, of which it mended few
+(2 hold cells, RSZ-0064: unable to repair within the margin). The detailed
+route converged in six passes and 2 hours 7 minutes, at a peak of 35 GB:
+
+======  ==========
+Pass    Violations
+======  ==========
+0       30,547
+1       6,302
+2       5,193
+3       366
+4       9
+5       0
+======  ==========
+
+The flow's own timer on the extracted final database read -140.3 ps setup
+at SS (TNS -30.6 ns) and -18.4 ps hold at FF in func, so the global-route
+parasitics were 60 ps optimistic on the worst path.
+
+8. Sign-off
+===========
+
+``make signoff FLOW=build/flow10 THREADS=8 ROUTE_THREADS=10 ECO_MODES=
+SIGNOFF_FLAGS=--record`` ran at commit ``1d474de``. Every stage up to the
+route was found unchanged, the ECO stage passed the routed database through,
+and fill, GDS and the whole sign-off configuration followed
+(``build/signoff/full``, recorded in ``runs/signoff.csv``). The first
+attempt stopped in the final timing reports, whose sessions extracted the
+same SPEF side by side; the Makefile now times the first mode alone.
+
+The verdict is SIGNOFF FAIL: 25 checks pass (drc, lvs, routing, grid,
+macros, placement, structure, crossings, equiv, gatesim, rtl, bench,
+coverage, mutants, power, ir, sdc, constrained, exceptions, corners,
+parasitics, goals among them), slack is open, and clocks and electrical
+fail. It is FAIL rather than run 9's OPEN because of two new misses that
+have no pending row, both from the tree built by script, which starts at
+the controller's root gate: the cclk port drives the 6 registers of its
+controller with no buffer (``tree``), and cclk has no input buffer
+(``port_buffers``). Run 9's tree builder had buffered the port net. Two
+pending rows had nothing failing under them (capacitance and port-register
+skew) and are removed.
+
+===================================  ================================  ================================
+Figure                               Run 9                             Run 10
+===================================  ================================  ================================
+Placed cells                         74,024                            72,984
+Utilization                          50.6%                             50.3%
+Wire length                          1,369 mm                          1,344 mm
+Setup, SS                            -186.6 ps, 1,412 endpoints        -140.3 ps, 783 endpoints
+Setup TNS, SS                        58.9 ns                           37.9 ns
+attr_data output setup, SS           -64.7 ps, 42 endpoints            -4.9 ps, 8 endpoints
+Hold, func, FF                       -14.9 ps, 137 endpoints           -18.4 ps, 2 endpoints
+Hold, shift, FF                      -47.4 ps, 147 endpoints           -43.1 ps, 13 endpoints
+Output hold, shift, FF               -101.2 ps, 67 endpoints           -4.2 ps, 8 endpoints
+Port register skew, cclk             691 of 3,513 over 47.15 ps        pass
+Clock slew, TT                       118.4 ps at 55 pins               152.6 ps at 937 pins
+Slew, SS                             442 pins, worst 10.98 ns          286 pins, worst 0.423 ns
+Capacitance                          2 pins over                       pass
+Input buffers                        tclk missing                      cclk missing
+Clock tree                           pass                              cclk drives 6 registers
+Power, bench workload                185.6 mW                          184.2 mW
+IR drop                              2.84%                             2.84%
+===================================  ================================  ================================
+
+The own checks that ``make signoff`` runs next gave: starting utilization
+48.00% (pass), SLVT share 3.89% of 72,984 cells (pass), four-state reset
+(pass, 27,457 samples), and the clock report below (fail on cclk and tclk).
+Figures are from ``scripts/clock_report.tcl`` on the routed database in
+func, in ps:
+
+=======  ==========================  ==========================  ==========================
+Clock    Slow: skew / insertion      Typical: skew / insertion   Fast: skew / insertion
+=======  ==========================  ==========================  ==========================
+cclk     161.1 / 459.1               140.7 / 384.6               132.0 / 348.2
+lclk     23.4 / 158.5                19.0 / 118.5                16.6 / 97.4
+pclk     21.9 / 117.7                21.7 / 90.1                 22.3 / 76.0
+=======  ==========================  ==========================  ==========================
+
+Against run 9 (338.3 ps skew and 605.1 ps insertion at slow), the tree
+built by script took 177 ps of skew and 146 ps of insertion off cclk, but
+routed it is 49 ps more skewed and 11 ps longer than its placement
+estimates (112.3 and 447.7 ps). In shift, tclk has 161.1 ps of skew and
+497.7 ps of insertion at slow, and in capture tclk's registers spread by
+323.9 ps, since tclk reaches the pclk registers through the mux and the
+others through both controllers.
+
+9. Setup by class
+=================
+
+The flow's own timer on the final database (func, slow, extracted) lists
+959 failing endpoints. Grouped by register, the worst classes are:
+
+=================================================  =========  ==========
+Endpoints                                          Count      Worst (ps)
+=================================================  =========  ==========
+queue and assembler control (``release_valid``,    95         -140.3
+``queue_write_reference``, ``line_read``,
+``head_fields``, ``probe_index``, ``head_entry``)
+``u_export.g_slice[].first_data``                  332        -79.3
+pin tables ``u_bank_*.pin``                        91         -65.2
+miss table ``count`` and ``state``                 150        -50.9
+tag RAM ``addr_in``                                10         -43.6
+``attr_data`` outputs                              163        -32.2
+=================================================  =========  ==========
+
+The worst path runs from ``queue_write`` through 19 cells of the release
+logic to ``release_valid``, 10 of them buffers that placement and repair
+added on its long wires. The
+second starts at a miss-table handle register whose single-size scan flop
+drives 20 fF at 255 ps of slew, and ends on a 48 fF net with 310 ps of slew.
+Both are long signal wires that the placement estimates do not see
+(``r09_wire_correlation.rst``). The cure is the wire calibration proposed
+there and a register stage in the release and queue-write logic, neither
+of which this run carries.
