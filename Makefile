@@ -6,9 +6,10 @@ SHELL    := /bin/bash
 FLOW     := build/flow
 THREADS  ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-# The route and ECO stages may run with another thread count; a stage repeats
-# exactly only at the thread count it ran with.
-ROUTE_THREADS ?= $(THREADS)
+# The route and ECO stages run with their own thread count. A stage repeats
+# exactly only at the thread count it ran with, and release 1.0 was routed
+# with 10.
+ROUTE_THREADS ?= 10
 ROUTE_OR := FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODES    := func shift capture
@@ -113,11 +114,13 @@ route: cts
 
 GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [concat $$vts $$repair_vts] {string cat $$platform/gds/asap7sc7p5t_28_$${vt}_220121a.gds}] ,]')
 
-# Each ECO round reroutes in detail, which takes most of an hour at this size;
-# shift hold is repaired after the tree, so one func round is the default.
-# ECO_MODES= (empty) passes the routed database through unchanged. The list
-# is part of the stage's hash, so a change of it runs the stage again.
-ECO_MODES ?= func
+# ECO_MODES lists the modes of ECO rounds on the routed database, for
+# example func. Each round reroutes in detail, which takes most of an hour
+# and about 25 GB at this size, and it repairs on placement estimates, which
+# do not see the misses of the routed layout. By default the routed database
+# passes through unchanged, as in release 1.0. The list is part of the
+# stage's hash, so a change of it runs the stage again.
+ECO_MODES ?=
 
 eco: route
 	$(call stage,eco,$(FLOW)/route.hash flow/eco.tcl flow/parasitics.tcl $(COMMON) <(echo ECO_MODES=$(ECO_MODES)),\

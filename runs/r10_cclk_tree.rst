@@ -331,3 +331,40 @@ Both are long signal wires that the placement estimates do not see
 (``r09_wire_correlation.rst``). The cure is the wire calibration proposed
 there and a register stage in the release and queue-write logic, neither
 of which this run carries.
+
+10. Routed tree
+===============
+
+The picture shows the routed cclk wires of run 10's ``6_final.odb`` over
+the floorplan, each net coloured by the arrival at its driver's output, at
+the slow corner in func.
+
+.. image:: r10_cclk_tree.png
+
+It is generated as run 9's was, from the table that
+``scripts/clock_sinks.tcl`` wrote on the routed database:
+
+.. code-block:: sh
+
+   SINKS_ODB=build/flow10/6_final.odb SINKS_OUT=build/diag10/sinks.txt \
+     SINKS_CSV=build/diag10/sinks_6_final.csv \
+     openroad -exit -no_init -threads 2 scripts/clock_sinks.tcl
+   $PYTHON_EXE scripts/clock_picture.py --table build/diag10/sinks_6_final.csv \
+     --def build/flow10/6_final.def --lef-dir /opt/orfs/flow/platforms/asap7/lef \
+     --out runs/r10_cclk_tree.png --title "run 10 cclk, 6_final, slow corner, arrival at each net's driver"
+
+Of 13,499 sinks, 11,171 arrive between 340 and 400 ps. The late ones are
+the miss table's 38 entry gates (two copies of 29 registers each, every
+copy's registers spread over about 75 x 57 um, 382 to 425 ps) and a few
+plain registers whose path wanders. The latest, ``u_bank_0.pin[260]`` at
+(181, 148) um, is fed by a level 3 buffer at x = 248 um, a level 2 buffer
+at x = 241 um and a level 1 buffer back at x = 156 um, which together add
+127 ps of wire, so the bisection's clusters at the upper levels do not
+follow the sinks' positions closely enough. The worst clock slew (152.6 ps
+at TT) is at registers of the output buffer that stand up to 40 um from
+their clock gate's copy (``u_asm.gen_buffer[0].u_gate.u_cell_clone30`` at
+(78.7, 60.6) um drives ``line[209]`` at (119.2, 65.2) um through 41 ps of
+wire), since the copies are cut by count and not by place. Three causes
+are therefore left for the next tree: gate copies cut by place with a
+leaf radius, upper levels placed at the centre of the sinks they actually
+feed, and a buffer on the cclk port net ahead of the controller.
