@@ -354,8 +354,9 @@ It is generated as run 9's was, from the table that
      --out runs/r10_cclk_tree.png --title "run 10 cclk, 6_final, slow corner, arrival at each net's driver"
 
 Of 13,499 sinks, 11,171 arrive between 340 and 400 ps. The late ones are
-the miss table's 38 entry gates (two copies of 29 registers each, every
-copy's registers spread over about 75 x 57 um, 382 to 425 ps) and a few
+the miss table's 38 entry gates (each a gate and one copy for 58
+registers, an entry's registers spread over about 76 x 57 um, 382 to
+425 ps) and a few
 plain registers whose path wanders. The latest, ``u_bank_0.pin[260]`` at
 (181, 148) um, is fed by a level 3 buffer at x = 248 um, a level 2 buffer
 at x = 241 um and a level 1 buffer back at x = 156 um, which together add
