@@ -11,12 +11,13 @@ Berwick-PAC Integration Notes
 
 Berwick-PAC (level ``berwick_pac``) is the remote primitive attribute cache of
 one raster engine. Each graphics die holds four copies, one for each raster
-engine. The block is a flat ASAP7 hard macro with 74,024 placed cells and 23
+engine. The block is a flat ASAP7 hard macro with 72,984 placed cells and 23
 SRAM macros, clocked by cclk at 1.06 GHz, lclk at 1.0 GHz, pclk at 100 MHz
 and, in test, tclk at 100 MHz.
 
-Every figure below comes from the routed database of run 9, made at commit
-``336a344``, unless another run is named. The views are written by
+Every figure below comes from the routed database of run 10, signed off by
+``make signoff`` at commit ``1d474de`` and released as release 1.0
+(section 10), unless another run is named. The views are written by
 ``make handoff`` into the ``handoff`` folder of the flow folder that ``FLOW``
 names, and are not kept in the repository. They are listed below.
 
@@ -108,12 +109,17 @@ The figures are listed below.
 =======  ===========================  ===========================  ===========================
 Clock    SS earliest / latest (ps)    TT earliest / latest (ps)    FF earliest / latest (ps)
 =======  ===========================  ===========================  ===========================
-cclk     229 / 606                    185 / 501                    162 / 444
-lclk     153 / 179                    117 / 136                    98 / 117
-pclk     79 / 106                     57 / 81                      45 / 69
+cclk     5 / 452                      5 / 391                      6 / 358
+lclk     40 / 132                     37 / 101                     36 / 84
+pclk     79 / 107                     57 / 83                      45 / 70
 =======  ===========================  ===========================  ===========================
 
-The latest figure is taken over the rising and falling clock edges.
+The latest figure is taken over the rising and falling clock edges. The
+earliest cclk figure is the clock controller's own 6 registers, which the
+port drives directly; the earliest of the other registers and RAMs is
+294.6 ps at SS in the clock report. The model is written without a driving
+cell on the clock pins, so the block's own clock report, which keeps the
+constraints' driving cell, reads a few ps more (459.1 ps for cclk at SS).
 
 The target of 350 ps for insertion is met by lclk and pclk, not by cclk
 (section 9).
@@ -132,16 +138,16 @@ port, in func mode at SS (``berwick_pac_func_ss.latency.csv``).
 ======================  =====  =========  ===============================
 Group                   Clock  Registers  Latency min / mean / max (ps)
 ======================  =====  =========  ===============================
-``prim_`` inputs        cclk   330        398 / 479 / 484
-``prim_ready``          cclk   1          484
-``attr_ready``          cclk   6          485 / 494 / 503
-``attr_`` outputs       cclk   3          486 / 492 / 503
-``exp_in_``             cclk   545        382 / 461 / 482
-``exp_out_``            cclk   513        436 / 440 / 459
-``ltx_`` outputs        lclk   57         169 / 171 / 173
-``lrx_`` inputs         lclk   129        169 / 171 / 173
-``apb_`` inputs         pclk   46         90 / 103 / 110
-``apb_`` outputs        pclk   34         90 / 105 / 110
+``prim_`` inputs        cclk   340        288 / 327 / 337
+``prim_ready``          cclk   1          313
+``attr_ready``          cclk   6          313 / 313 / 314
+``attr_`` outputs       cclk   3          313 / 313 / 314
+``exp_in_``             cclk   545        319 / 354 / 360
+``exp_out_``            cclk   513        346 / 354 / 377
+``ltx_`` outputs        lclk   57         106 / 107 / 125
+``lrx_`` inputs         lclk   129        125 / 127 / 129
+``apb_`` inputs         pclk   46         88 / 103 / 110
+``apb_`` outputs        pclk   34         88 / 105 / 110
 ======================  =====  =========  ===============================
 
 Only three registers launch the worst paths of the ``attr_`` outputs,
@@ -200,8 +206,8 @@ capture    1            0         one launch and one capture pulse of cclk and o
 
 The block has 26 scan chains, each within one clock domain and at most 600
 flip-flops long (53 to 568 in run 6), on ``scan_in[25:0]`` and
-``scan_out[25:0]``. A full shift takes 818 tclk cycles (runs 8 and 9). The OCC
-pulse counters, the ``scan_en`` synchronizers and the reset synchronizer
+``scan_out[25:0]``. A full shift takes 818 tclk cycles (runs 8 to 10). The
+OCC pulse counters, the ``scan_en`` synchronizers and the reset synchronizer
 stages are not scanned.
 
 Each clock controller is an ICG on its fast clock and one on tclk, ORed at
@@ -258,8 +264,8 @@ capture    and pclk (tclk in capture), latency ignored, and     or a Gray-pointe
 7. Power and IR drop
 ====================
 
-On the testbench's sustained workload, run 9 draws 185.6 mW, of which
-155.0 mW is in the RAMs and 10.1 mW in the clock trees. The RAM figures rest
+On the testbench's sustained workload, run 10 draws 184.2 mW, of which
+155.0 mW is in the RAMs and 8.7 mW in the clock trees. The RAM figures rest
 on the specification's estimates per macro, so the total is an estimate.
 The worst static drop is 2.84% of the 0.7 V supply (19.9 mV), against the
 specification's limit of 3% per rail for the block.
@@ -267,7 +273,7 @@ specification's limit of 3% per rail for the block.
 The drops of the die grid and the block's own grid add. The block therefore
 takes 2.84% of the supply out of the die-level static budget, and the die
 grid must bring each copy's M9 straps within the die budget less 2.84%. Each
-copy draws 185.6 mW / 0.7 V = 265 mA, so the four copies draw 1.06 A from
+copy draws 184.2 mW / 0.7 V = 263 mA, so the four copies draw 1.05 A from
 the die grid.
 
 8. Timing model
@@ -297,41 +303,48 @@ The model leaves out the following:
 mode and corner (``scripts/check_model.tcl``). For six ports of each group,
 input setup and hold and clock to output of every clock are timed on the
 block without derate or uncertainty and must agree with the model within
-2 ps. On run 9 in func at SS, 64 arcs of 48 ports agreed within 1.43 ps
-(the worst ``scan_out[14]`` against pclk). ``scripts/check_lef.tcl`` found
-all 2,122 signal pins of the abstract on the side, layer and offset of their
-pin orders.
+2 ps. On run 10, in each of the three modes and at each of SS, TT and FF,
+64 arcs of 48 ports agreed, within 1.01 ps at SS, 0.92 ps at TT and 0.79 ps
+at FF (the worst ``apb_prdata[19]`` against pclk, or tclk in test).
+``scripts/check_lef.tcl`` found all 2,122 signal pins of the abstract on the
+side, layer and offset of their pin orders, the supplies on M9 and M1 to M7
+obstructed clear of the pins.
 
 9. Not signed off
 =================
 
-Run 9 is not signed off. ``make signoff`` gave SIGNOFF OPEN, with 25 checks
-passing and slack, clocks and electrical checks failing. The misses are
-below.
+Run 10 is not signed off. ``make signoff`` gave SIGNOFF FAIL, with 25 checks
+passing, slack open, and clocks and electrical failing. The misses are
+below, with run 9's figures beside them.
 
-=================================  ============================================================
-Check                              Run 9
-=================================  ============================================================
-Setup, SS                          -186.6 ps in func and capture, 1,412 endpoints
-``attr_data`` output setup, SS     -64.7 ps, 42 endpoints
-Hold, FF                           -14.9 ps in func and capture, 137 endpoints;
-                                   -47.4 ps in shift, 147 endpoints
-``ltx_`` output hold, shift, FF    -101.2 ps, 67 endpoints
-cclk port register spread, SS      691 of 3,513 registers over 47.15 ps from the mean
-Clock slew, TT                     118.4 ps against 60 ps at 55 of 13,805 clock pins
-Slew and capacitance, SS           442 pins over the slew limit (tie and test_mode nets);
-                                   2 pins over the capacitance limit
-tclk input buffer                  tclk reaches the controllers without an input buffer
-cclk skew                          338.3 ps at SS against 80 ps
-cclk insertion                     605.1 ps at SS against 350 ps
-=================================  ============================================================
+=================================  ==================================  ==================================
+Check                              Run 10                              Run 9
+=================================  ==================================  ==================================
+Setup, SS                          -140.3 ps in func and capture,      -186.6 ps, 1,412 endpoints
+                                   783 endpoints
+``attr_data`` output setup, SS     -4.9 ps, 8 endpoints                -64.7 ps, 42 endpoints
+Hold, FF                           -18.4 ps in func and capture,       -14.9 ps, 137 endpoints;
+                                   2 endpoints; -43.1 ps in shift,     -47.4 ps in shift, 147 endpoints
+                                   13 endpoints
+``ltx_`` output hold, shift, FF    -4.2 ps, 8 endpoints                -101.2 ps, 67 endpoints
+Clock slew, TT                     152.6 ps against 60 ps at 937 of    118.4 ps at 55 pins
+                                   13,805 clock pins
+Slew, SS                           286 pins over, worst 0.423 ns       442 pins over, worst 10.98 ns
+cclk input buffer                  cclk meets its controller with no   buffered by the tree builder
+                                   buffer and drives its 6 registers
+cclk skew                          161.1 ps at SS against 80 ps        338.3 ps
+cclk insertion                     459.1 ps at SS against 350 ps       605.1 ps
+=================================  ==================================  ==================================
 
-The model reproduces these misses at the ports. In particular, the chip must
-balance cclk against the block's insertion of section 3.1 and not against
-the 350 ps target.
+The port-register skew, the capacitance limits and tclk's input buffer,
+which failed in run 9, pass in run 10. The model reproduces the misses at
+the ports. In particular, the chip must balance cclk against the block's
+insertion of section 3.1 and not against the 350 ps target.
 
 10. Release
 ===========
 
-Release 1.0 is not yet cut. The views above come from run 9 and will be
-written again from the database that is released.
+Release 1.0 is run 10's routed database, not signed off. The release commit
+is named in the repository's README, and ``make signoff`` at that commit,
+with its default settings (8 threads up to the clock tree, 10 for the route,
+no ECO round), rebuilds the database and the views from a clean checkout.

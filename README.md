@@ -14,75 +14,77 @@ register stages. The block is one flat level, `berwick_pac`, in ASAP7 at
 1.06 GHz, with 23 SRAM macros and four clocks (cclk, lclk, pclk, tclk) in
 three modes (func, shift, capture).
 
-![Routed layout of run 9](runs/r09_final.png)
+![Routed layout of run 10](runs/r10_final.png)
 
-The picture is drawn by `flow/layout_image.py` from run 9's final database
+The picture is drawn by `flow/layout_image.py` from run 10's final database
 with fill (`6_final.def`): the bank field with its two interleaved RAM rows,
 the tag RAMs in the middle band, the queue RF in the west region and the
 response RFs in the east region.
 
-The design is **not signed off**. The RTL is frozen at commit 87001e2
-(specification section 1). `make signoff FLOW=build/flow9 THREADS=10
-SIGNOFF_FLAGS=--record ECO_MODES=` at commit 336a344 took run 9 from its
-routed database (0 router violations) through fill, GDS and the whole
-sign-off configuration. The verdict is **SIGNOFF OPEN**: 25 checks pass
-(drc, lvs, routing, grid, macros, placement, structure, crossings, equiv,
-gatesim, bench, coverage, mutants, power, ir, sdc, constrained, exceptions,
-corners, parasitics, goals among them), and slack, clocks and electrical fail
-and are listed in `signoff/pending` with their figures. The ECO stage was
-left out of that run (`ECO_MODES=` empty), since its round on run 9 stopped
-with DRT-1231 (`runs/r09_route_repair.rst`). Of the own checks that `make
-signoff` runs next, utilization, SLVT share, scan shift, four-state reset and
-the OCC simulations pass and the clock report fails on cclk, so `make
-signoff` ends in failure. Run 8, the first routed layout, is in
-`runs/r08_hold_buffers.rst`.
-
-Run 10 (`runs/r10_cclk_tree.rst`) rebuilt the cclk tree by script and
-moved the tie and constant-net repair to placement. Its tree stage and its
-repair on global routes improved on run 9, but its detailed route was
-stopped on Rect Only violations of the double-width clock trunk rule, since
-changed to double spacing, so run 10 has no routed database and no sign-off
-yet.
+The design is **not signed off**. Release 1.0 is the best routed layout,
+run 10, and is named in the Release section below. The RTL is frozen at
+commit 87001e2 (specification section 1). `make signoff FLOW=build/flow10
+SIGNOFF_FLAGS=--record` at commit 1d474de, with `THREADS=8`,
+`ROUTE_THREADS=10` and `ECO_MODES=` (the defaults since 337a043), took run
+10 from its routed database (0 router violations) through fill, GDS and the
+whole sign-off configuration. The verdict is **SIGNOFF FAIL**: 25 checks
+pass (drc, lvs, routing, grid, macros, placement, structure, crossings,
+equiv, gatesim, rtl, bench, coverage, mutants, power, ir, sdc, constrained,
+exceptions, corners, parasitics, goals among them), slack is open, and
+clocks and electrical fail. Every miss is listed in `signoff/pending` with
+its figure and cause. Two of them have no pending row and make the verdict
+FAIL rather than OPEN: the tree built by script starts at the clock
+controller, so the cclk port has no input buffer and drives the
+controller's 6 registers directly. Of the own checks that `make signoff`
+runs next, utilization, SLVT share, scan shift, four-state reset and the OCC
+simulations pass, and the clock report fails on cclk (and on tclk in shift
+and capture), so `make signoff` ends in failure. The runs are recorded in
+`runs/`, run 10 in `runs/r10_cclk_tree.rst`.
 
 ## Targets and results
 
 Every figure below names the run and commit that made it; the runs are
-described in `runs/`.
+described in `runs/`. Run 10's routed figures come from `make signoff` at
+1d474de (sign-off command, `build/signoff/full`) or from the own checks
+that it ran.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Hit throughput (all-hit stream) | 100 lines per 100 cycles | 100 | bench `test=workload`, 87001e2 |
 | Hit latency | at most 8 cycles | 7 | bench `test=workload`, 87001e2 |
 | Miss fill interval, 190 lclk round trip | at most 6 cycles | 5.94 (38 entries) | bench `test=workload`, 87001e2 |
-| Bench, all twelve runs | BENCH PASS | pass, 17 s | `tb/run.sh`, 87001e2 |
-| Coverage, lines and branches | 90% | pass (signoff) | `signoff --only coverage`, 87001e2 |
-| Mutants | 26 of 30 and 14 of 20 | pass (29/30 and 19/20 at f9ce164) | `signoff --only mutants`, 87001e2 |
-| Cells at synthesis | about 50,000 | 63,808 (run 6); 61,801 (run 7) | runs 6 and 7 |
-| Setup, func, slow corner, placed | WNS no worse than -47 ps | -26.5 ps (run 6); -4.4 ps, TNS -12.5 ps (run 7) | run 6, 2e3f0f3; run 7, 87001e2 |
-| Global route overflow, placed | 0 | 0 (run 6); 6 gcell edges (run 7) | run 6, 2e3f0f3; run 7, 87001e2 |
-| Setup, func, slow, after the tree | no negative slack | -67.3 ps (TNS -0.37 ns) | run 7, ac52979 |
-| Hold, fast, after the tree | no negative slack | -3.2 ps func, -19.4 ps capture | run 7, ac52979 |
-| Hold buffers after the tree | as few as the skew allows | 12,101 (run 7); 2,512 (run 8); 2,601 func and 333 shift (run 9); 795 func, 141 shift, 196 capture (run 10) | run 7, ac52979; run 8, 45e3cc3; run 9, 1f2baae; run 10, 835b72e |
-| Setup, func, slow, after the tree (run 10) | no negative slack | -10.1 ps (TNS -0.43 ns), placement estimates | run 10, 835b72e |
-| Setup and hold on global routes after repair | no negative slack | -104.7 / +5.0 ps (run 9: -165.2 / -8.8) | run 10, 835b72e |
-| Detailed route | 0 violations | 0 (runs 8 and 9); run 10 stopped at 206 (198 Rect Only on the trunk rule's nets) | run 8, 45e3cc3; run 9, 8416efd; run 10, 835b72e |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; slack, clocks, electrical open | run 9, `make signoff`, 336a344 |
-| Setup, routed, sign-off | no negative slack | -186.6 ps at SS, 1,412 endpoints (run 8: -271.4 ps) | run 9, `make signoff`, 336a344 |
-| Hold, routed, sign-off | no negative slack | -14.9 ps at FF (func); -47.4 ps (shift); shift outputs -101.2 ps | run 9, `make signoff`, 336a344 |
-| DRC, LVS, routing, IR | pass | pass; IR drop 2.84% (19.9 mV) | run 9, `make signoff`, 336a344 |
-| Power on the bench workload | (recorded) | 185.6 mW, 155.0 mW of it in the RAMs | run 9, `make signoff`, 336a344 |
-| Starting utilization | 48% | 48.00% (core 338.0 x 241.7 um) | runs 7 to 9, 87001e2 |
-| Final utilization | (recorded) | 50.6%, 74,024 placed cells | run 9, `make signoff`, 336a344 |
-| SLVT share of cells | at most 28% | 7.01% of 74,024 cells | run 9 routed, `scripts/vt_share.tcl` |
-| Skew, cclk / lclk / pclk, slow | 80 ps | 338.3 / 4.6 / 20.3 ps routed (run 9); 112.3 / 25.1 / 20.8 ps on placement estimates, cclk registers alone 77 ps (run 10 tree) | run 9 routed; run 10 `5_cts.odb`, 835b72e; `scripts/clock_report.tcl` |
-| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 605.1 / 194.8 / 117.7 ps routed (run 9); 447.7 / 164.8 / 120.8 ps on placement estimates (run 10 tree) | run 9 routed; run 10 `5_cts.odb`, 835b72e; `scripts/clock_report.tcl` |
+| Bench, all twelve runs | BENCH PASS | pass | run 10 sign-off, 1d474de |
+| Coverage, lines and branches | 90% | pass, 97.8% and 96.9% by the design's own bench | run 10 sign-off, 1d474de |
+| Mutants | 26 of 30 and 14 of 20 | pass, 29/30 and 19/20 (26/30 and 17/20 by the design's own bench; two survivors listed in `doc/design_review.rst`) | run 10 sign-off, 1d474de |
+| Cells at synthesis | about 50,000 | 61,778 | run 10 sign-off, 1d474de |
+| Starting utilization | 48% | 48.00% (core 338.04 x 241.65 um) | run 10, `make utilization` |
+| Die area | at most 84,211 um2 | 84,210 um2 | run 10 sign-off, 1d474de |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack open; clocks, electrical fail | run 10, `make signoff`, 1d474de |
+| Setup, routed, SS | no negative slack | -140.3 ps, 783 endpoints, 37.9 ns in all (run 9: -186.6 ps, 1,412) | run 10 sign-off, 1d474de |
+| `attr_data` output setup, SS | no negative slack | -4.9 ps, 8 endpoints (run 9: -64.7 ps, 42) | run 10 sign-off, 1d474de |
+| Hold, routed, FF | no negative slack | -18.4 ps func, 2 endpoints; -43.1 ps shift, 13 endpoints | run 10 sign-off, 1d474de |
+| `ltx_` output hold, shift, FF | no negative slack | -4.2 ps, 8 endpoints (run 9: -101.2 ps, 67) | run 10 sign-off, 1d474de |
+| cclk port register skew | 47.15 ps | pass (run 9: 691 of 3,513 over) | run 10 sign-off, 1d474de |
+| Clock slew, TT | 60 ps | 152.6 ps at 937 of 13,805 clock pins | run 10 sign-off, 1d474de |
+| Signal slew, SS | 0.32 ns | 286 pins over, worst 0.423 ns | run 10 sign-off, 1d474de |
+| Capacitance | Liberty limits | pass | run 10 sign-off, 1d474de |
+| Input buffers, clock tree from each port | every port buffered | cclk has none and drives 6 registers directly | run 10 sign-off, 1d474de |
+| Skew, cclk / lclk / pclk, slow | 80 ps | 161.1 / 23.4 / 21.9 ps (run 9: 338.3 / 4.6 / 20.3) | run 10, `scripts/clock_report.tcl` |
+| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 459.1 / 158.5 / 117.7 ps (run 9: 605.1 / 194.8 / 117.7) | run 10, `scripts/clock_report.tcl` |
+| Detailed route | 0 violations | 0, six passes | run 10, 3aede0b |
+| DRC, LVS, routing, IR | pass | pass; IR drop 2.84% (19.9 mV) | run 10 sign-off, 1d474de |
+| Power on the bench workload | (recorded) | 184.2 mW, 155.0 mW of it in the RAMs | run 10 sign-off, 1d474de |
+| Final utilization | (recorded) | 50.3%, 72,984 placed cells | run 10 sign-off, 1d474de |
+| SLVT share of cells | at most 28% | 3.89% of 72,984 cells | run 10, `make vt_share` |
+| Hold buffers | as few as the skew allows | 795 func, 141 shift, 196 capture after the tree, 2 more on global routes (run 9: 2,601 func, 333 shift) | run 10, 835b72e and 3aede0b |
 | Scan chains | at most 600 flip-flops, one domain | 26 chains, 53 to 568 | run 6, 2e3f0f3 |
-| Scan shift simulation, routed netlist | every chain shifts | pass, 26 chains, 818 shift cycles | runs 8 and 9, `make scan_shift` |
-| Four-state reset check | no control output unknown | pass, 27,457 samples | `make reset_xcheck` in run 9's `make signoff`, 336a344 |
-| Clock-controller simulations | two full-width pulses | pass, both controllers | `make occ` in run 9's `make signoff`, 336a344 |
+| Scan shift simulation, routed netlist | every chain shifts | pass, 26 chains, 818 shift cycles | run 10, `make scan_shift` |
+| Four-state reset check | no control output unknown | pass, 27,457 samples | run 10, `make reset_xcheck` |
+| Clock-controller simulations | two full-width pulses | pass, both controllers | run 10, `make occ` |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
+| CI time | about 20 minutes | 24 min 51 s (four threads, beside a route) | b189e4e |
 
-`runs/signoff.csv` holds run 9's figures, recorded by its `make signoff`.
+`runs/signoff.csv` holds run 10's figures, recorded by its `make signoff`.
 Routed figures of each run are in `runs/runs.rst`.
 
 ## Closed and open
@@ -91,25 +93,50 @@ Closed: the specification, interface, review table and protocol models; the
 whole RTL at full size; the self-checking testbench and a test-mode bench;
 the reference model; the constraints of the three modes; the flow from
 synthesis to GDS, with a fixed outline, pins from the pin order files in
-`pins/`, a cclk tree built by script, repair on global-route parasitics and
-an ECO stage; routed GDS (runs 8 and 9) and `make signoff` to a verdict on
-run 9; the own checks (scan shift, four-state reset, SLVT share, starting
-utilization, clock skew and insertion); the hand-off views, their checks and the
-integration notes (`make handoff`, `make handoff_checks`,
-`doc/integration.rst`): on run 9's database the views were built, the LEF
-check passes and the model check passes in func and shift at all three
-corners, while the model check in capture has not run; CI through global
-placement.
+`pins/`, ties and constant nets repaired at placement, a cclk tree built by
+script, repair on global-route parasitics and an ECO stage; a routed layout
+with 0 router violations, drc, lvs and IR drop passing (run 10); `make
+signoff` to a verdict; the own checks (scan shift, four-state reset, SLVT
+share, starting utilization, clock skew and insertion); the hand-off views,
+their checks and the integration notes (`make handoff`, `make
+handoff_checks`, `doc/integration.rst`); CI through global placement.
 
-Open (`signoff/pending`): setup and hold on the routed layout; cclk skew and
-insertion, clock slew and port-register skew (run 10's tree is not routed
-yet, and its insertion misses 350 ps by about 100 ps on estimates); the
-electrical misses, repaired at placement since run 10 but not yet signed
-off; the ECO stage's retry after DRT-1231, which has not run; the
+Open (`signoff/pending`): setup at SS on long signal wires (the release and
+queue-write logic, the export bus's first stage, the pin tables and the
+miss table, `runs/r10_cclk_tree.rst` section 9); a few hold misses in func
+and shift; cclk skew, insertion and clock slew, whose causes in the tree
+built by script are read in section 10 of that record; the cclk port's
+input buffer; signal slew on long nets; the ECO stage, whose repair works on
+placement estimates and whose retry after DRT-1231 has not run; the
 calibration of placement estimates proposed in
-`runs/r09_wire_correlation.rst`, not yet run; CI time (about 44 minutes
-against an aim of 20). Release 1.0 is not cut: no routed database of the
-present flow exists, so `make signoff` would not reproduce run 9's figures.
+`runs/r09_wire_correlation.rst`, not yet run; CI time (24 min 51 s against
+an aim of about 20). The two mutants that the bench cannot catch at the
+ports and an unchecked bound of the bench are listed in
+`doc/design_review.rst` section 6.
+
+## Release
+
+Release 1.0 is run 10's routed database, and it is **not signed off**.
+Its misses are the open rows of the table above, each with its figure, and
+`signoff/pending` gives each cause. `signoff run signoff/berwick_pac.toml
+--release` was not run, since items are open and its release bars fail
+every open item.
+
+The hand-off views of release 1.0 were built by `make handoff` within run
+10's `make signoff` into `build/flow10/handoff` (none is committed). Their
+checks passed: the LEF check found all 2,122 signal pins on the side, layer
+and offset of `pins/`, the supplies on M9 and M1 to M7 obstructed clear of
+the pins; the model check agreed with the routed block within 2 ps on 64
+arcs of 48 ports in func, shift and capture at SS, TT and FF (worst 1.01 ps
+at SS). `doc/integration.rst` gives run 10's figures for the chip team.
+
+`make signoff` at the release commit, with its default settings (8 threads
+up to the clock tree, 10 for the route and no ECO round), runs the same
+scripts that built run 10, whose stages were found unchanged by content
+hash. From the routed database on, it took 4,550 s (fill, GDS, the sign-off
+command, the own checks and the views), while an ECO experiment shared the
+machine. A rebuild from a clean checkout has not been run; its route stage
+alone took 3 hours 37 minutes in run 10.
 
 ## Layout of the repository
 
