@@ -119,23 +119,28 @@ I1     RAMs clocked about 100 ps after their      serious   RAM clock buffers hu
 I2     the reset ports keep a hold check          minor     set_false_path -hold on the reset ports, which  run 9 after the tree: no hold miss from
        against the ideal edge: 370 ps of                    keep their bound (spec 10.6)                    a reset port
        delay on an asynchronous path
-I3     in shift, tclk runs through all three      serious   lclk and pclk tclk branches lengthened to       run 9 after the tree: shift hold +7.8 ps;
-       trees; crossings and APB outputs miss                cclk's mean arrival, then hold repaired in      routed, signed off: -47.4 ps; run 10
-       hold by up to 274 ps                                 shift and capture (``flow/hold_modes.tcl``)     tree: 1 and 12 delay cells; open
-I4     placement estimates miss long nets'        serious   setup and hold repaired on global-route         run 9: -326 ps before, -165 ps after the
-       detours: +10 ps estimated, -271 ps                   parasitics before the detailed route; signal    repair, -186.6 ps signed off; run 10:
-       extracted on the line read path                      wire capacitance of 0.206 fF/um proposed        -262 before, -105 after; open
-                                                            (``r09_wire_correlation.rst``)
-I5     one tie cell of each kind for the          serious   one tie cell per load at the global stage       run 10: 458 low and 130 high tie cells,
-       design (459 loads) and nets that                     (458 low, 130 high); constant nets repaired     tclk buffered; not routed yet, so not
-       test_mode holds constant break slew                  at placement with case analysis lifted          signed off; open (``signoff/pending``)
-I6     routed cclk skew 362.7 ps and insertion    serious   cclk tree built by script: gate copies of 24,   run 10 tree stage: registers within 77 ps,
-       622.2 ps (run 8); run 9's tree buffers               leaf buffers of 32, four levels by bisection    insertion 447.7 ps at SS on estimates;
-       the port net and balances a separate                 (spec 10.6; ``r10_cclk_tree.rst``)              insertion missed, not routed yet; open
+I3     in shift, tclk runs through all three      serious   lclk and pclk tclk branches lengthened to       run 9 signed off: -47.4 ps; run 10
+       trees; crossings and APB outputs miss                cclk's mean arrival, then hold repaired in      signed off: -43.1 ps on 13 synchronizer
+       hold by up to 274 ps                                 shift and capture (``flow/hold_modes.tcl``)     inputs, ``ltx_`` -4.2 ps (run 9: -101.2);
+                                                                                                            open
+I4     placement estimates miss long nets'        serious   setup and hold repaired on global-route         run 9: -186.6 ps signed off; run 10:
+       detours: +10 ps estimated, -271 ps                   parasitics before the detailed route; signal    -172.5 before, -80.2 after the repair,
+       extracted on the line read path                      wire capacitance of 0.206 fF/um proposed        -140.3 ps signed off; calibration not
+                                                            (``r09_wire_correlation.rst``)                  run; open
+I5     one tie cell of each kind for the          serious   one tie cell per load at the global stage       run 10 signed off: no tie or constant
+       design (459 loads) and nets that                     (458 low, 130 high); constant nets repaired     net over a limit, capacitance and tclk's
+       test_mode holds constant break slew                  at placement with case analysis lifted          buffer pass; closed
+I6     routed cclk skew 362.7 ps and insertion    serious   cclk tree built by script: gate copies of 24,   run 10 routed: skew 161.1 ps, insertion
+       622.2 ps (run 8); run 9's tree buffers               leaf buffers of 32, four levels by bisection    459.1 ps at SS, clock slew 152.6 ps at
+       the port net and balances a separate                 (spec 10.6; ``r10_cclk_tree.rst``)              TT; port-register skew passes; open
        gate tree with 187 ps of delay buffers
-I7     the clock trunk rule at twice the width    serious   the rule doubles the spacing only               next routed run; open
-       leaves 198 Rect Only violations that the
+I7     the clock trunk rule at twice the width    serious   the rule doubles the spacing only               run 10's second route: 0 violations
+       leaves 198 Rect Only violations that the                                                             after six passes; closed
        detailed router cannot clear (run 10)
+I8     the tree built by script starts at the     serious   a buffer on the cclk port net ahead of the      not built; open (``signoff/pending``)
+       controller's root gate, so the cclk port             controller
+       drives the controller's 6 registers with
+       no buffer (run 10 sign-off)
 =====  =========================================  ========  ==============================================  ==========================================
 
 6. Findings of the mutation check

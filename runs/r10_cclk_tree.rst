@@ -47,21 +47,21 @@ of their registers' mean, as run 9 did.
 =======  ============================================================  ==================  ==================  ==================
 Variant  Tree                                                          Plain (ps)          Gated (ps)          RAM pins (ps)
 =======  ============================================================  ==================  ==================  ==================
-A        run 9's stage (tree builder, clones in strips of 64)         418.5 to 551.2      with plain          325.3 to 518.8
-D        tree builder, gates cloned to 24, gates and registers as     351.7 to 490.5      359.8 to 527.1      277.6 to 404.0
+A        run 9's stage (tree builder, clones in strips of 64)          418.5 to 551.2      with plain          325.3 to 518.8
+D        tree builder, gates cloned to 24, gates and registers as      351.7 to 490.5      359.8 to 527.1      277.6 to 404.0
          one sink set, each gate moved one level up
-F        tree builder, gates cloned to 24 at their centre, no tree    352.5 to 429.8      330.9 to 435.5      266.1 to 410.0
+F        tree builder, gates cloned to 24 at their centre, no tree     352.5 to 429.8      330.9 to 435.5      266.1 to 410.0
          on the port net
-I        F with macro clusters of 10 within 50 um                     352.4 to 429.8      312.3 to 404.4      266.0 to 409.9
-G        F with a buffer every 50 um                                  405.1 to 488.4      394.2 to 469.4      268.8 to 430.1
-H        F with 3 static layers                                       357.0 to 521.2      325.5 to 441.2      270.5 to 443.1
-Y1       own tree: leaf groups of 24, BUFx12f, fanout 6, buffers at   333.7 to 467.5      349.4 to 457.2      321.3 to 379.1
+I        F with macro clusters of 10 within 50 um                      352.4 to 429.8      312.3 to 404.4      266.0 to 409.9
+G        F with a buffer every 50 um                                   405.1 to 488.4      394.2 to 469.4      268.8 to 430.1
+H        F with 3 static layers                                        357.0 to 521.2      325.5 to 441.2      270.5 to 443.1
+Y1       own tree: leaf groups of 24, BUFx12f, fanout 6, buffers at    333.7 to 467.5      349.4 to 457.2      321.3 to 379.1
          the centre of their registers
-Y2       own tree: trunk BUFx24, BUFx16f, fanout 4, buffers at the    395.2 to 471.6      402.9 to 464.7      259.2 to 493.0
+Y2       own tree: trunk BUFx24, BUFx16f, fanout 4, buffers at the     395.2 to 471.6      402.9 to 464.7      259.2 to 493.0
          centre of their children, five levels
-Y3       own tree: four levels of 4, 4, 4 and 12, RAMs hung no        371.2 to 447.7      377.2 to 441.5      334.5 to 448.4
+Y3       own tree: four levels of 4, 4, 4 and 12, RAMs hung no         371.2 to 447.7      377.2 to 441.5      334.5 to 448.4
          higher than four nets above the registers
-Y4       Y3 with BUFx24 on the two top levels                         377.2 to 451.5      382.9 to 447.1      339.4 to 453.4
+Y4       Y3 with BUFx24 on the two top levels                          377.2 to 451.5      382.9 to 447.1      339.4 to 453.4
 =======  ============================================================  ==================  ==================  ==================
 
 The tree builder puts the gates on a tree of their own whatever the clone

@@ -31,22 +31,22 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 3    21499ed   global route     -122.6      -93.5       -6.1       4,507           \-     9,793      r03_final_rtl_placement.rst
 4    4c51dd2   global place     \-          \-          \-         \-              \-     9,769      r04_scan_stitch_hang.rst
 5    43e1845   timing repair    -280.8      -204.5      \-         \-              \-     9,770      r05_line_read_path.rst
-6    2e3f0f3   placement        -26.5       -0.21       -9.9       0              \-     9,973      r06_interleaved_banks.rst
+6    2e3f0f3   placement        -26.5       -0.21       -9.9       0               \-     9,973      r06_interleaved_banks.rst
 6    2e3f0f3   clock tree       -84.1       -35.4       +3.9       \-              \-     9,973      r06_interleaved_banks.rst
-7    87001e2   placement        -4.4        -0.01       -10.8      6              \-     9,762      r07_frozen_rtl.rst
+7    87001e2   placement        -4.4        -0.01       -10.8      6               \-     9,762      r07_frozen_rtl.rst
 7    87001e2   clock tree       -67.3       -0.37       -3.2       \-              \-     9,762      r07_frozen_rtl.rst
 8    87001e2   placement        -3.9        -0.01       -10.8      \-              \-     9,762      r08_hold_buffers.rst
 8    87001e2   clock tree       -78.0       -5.74       +4.9       \-              \-     9,762      r08_hold_buffers.rst
-8    87001e2   detailed route   -271.4      \-          -112.0     61             0      9,762      r08_hold_buffers.rst
+8    87001e2   detailed route   -271.4      \-          -112.0     61              0      9,762      r08_hold_buffers.rst
 9    87001e2   clock tree       -99.6       -1.27       +10.0      \-              \-     9,762      r09_route_repair.rst
 9    87001e2   global route     -165.2      \-          -8.8       \-              \-     9,762      r09_route_repair.rst
-9    87001e2   detailed route   -186.6      -58.9       -14.9      101            0      9,762      r09_route_repair.rst
+9    87001e2   detailed route   -186.6      -58.9       -14.9      101             0      9,762      r09_route_repair.rst
 10   87001e2   placement        -1.2        -0.003      -10.8      \-              \-     9,762      r10_cclk_tree.rst
 10   87001e2   clock tree       -10.1       -0.43       +10.0      \-              \-     9,762      r10_cclk_tree.rst
-10   87001e2   global route     -104.7      \-          +5.0       43             \-     9,762      r10_cclk_tree.rst
-10   87001e2   detailed route   stopped     \-          \-         43             206    9,762      r10_cclk_tree.rst
-10   87001e2   global route 2   -80.2       \-          -29.1      5              \-     9,762      r10_cclk_tree.rst
-10   87001e2   detailed route   -140.3      -30.60      -18.4      5              0      9,762      r10_cclk_tree.rst
+10   87001e2   global route     -104.7      \-          +5.0       43              \-     9,762      r10_cclk_tree.rst
+10   87001e2   detailed route   stopped     \-          \-         43              206    9,762      r10_cclk_tree.rst
+10   87001e2   global route 2   -80.2       \-          -29.1      5               \-     9,762      r10_cclk_tree.rst
+10   87001e2   detailed route   -140.3      -30.60      -18.4      5               0      9,762      r10_cclk_tree.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
