@@ -16,7 +16,7 @@ SRAM macros, clocked by cclk at 1.06 GHz, lclk at 1.0 GHz, pclk at 100 MHz
 and, in test, tclk at 100 MHz.
 
 Every figure below comes from the routed database of run 10, signed off by
-``make signoff`` at commit ``1d474de`` and released as release 1.0
+``make signoff`` at commit ``16d2907`` and released as release 1.0
 (section 10), unless another run is named. The views are written by
 ``make handoff`` into the ``handoff`` folder of the flow folder that ``FLOW``
 names, and are not kept in the repository. They are listed below.
@@ -344,7 +344,10 @@ insertion of section 3.1 and not against the 350 ps target.
 10. Release
 ===========
 
-Release 1.0 is run 10's routed database, not signed off. The release commit
-is named in the repository's README, and ``make signoff`` at that commit,
-with its default settings (8 threads up to the clock tree, 10 for the route,
-no ECO round), rebuilds the database and the views from a clean checkout.
+Release 1.0 is commit ``e020f0b``, which builds run 10's routed database, and
+is not signed off. Its flow scripts are those of commit ``16d2907``, whose
+``make signoff`` gave the figures above; only the Makefile's defaults and the
+documents changed between them. ``make signoff`` at the release commit, with
+its default settings (8 threads up to the clock tree, 10 for the route, no
+ECO round), runs the scripts that built run 10 and writes the views again. A
+rebuild from a clean checkout has not been run.

@@ -240,12 +240,13 @@ parasitics were 60 ps optimistic on the worst path.
 ===========
 
 ``make signoff FLOW=build/flow10 THREADS=8 ROUTE_THREADS=10 ECO_MODES=
-SIGNOFF_FLAGS=--record`` ran at commit ``1d474de``. Every stage up to the
+SIGNOFF_FLAGS=--record`` ran at commit ``16d2907``. Every stage up to the
 route was found unchanged, the ECO stage passed the routed database through,
 and fill, GDS and the whole sign-off configuration followed
 (``build/signoff/full``, recorded in ``runs/signoff.csv``). The first
-attempt stopped in the final timing reports, whose sessions extracted the
-same SPEF side by side; the Makefile now times the first mode alone.
+attempt, at commit ``1d474de``, stopped in the final timing reports, whose
+sessions extracted the same SPEF side by side; the Makefile of ``16d2907``
+times the first mode alone, and the second attempt ran with it.
 
 The verdict is SIGNOFF FAIL: 25 checks pass (drc, lvs, routing, grid,
 macros, placement, structure, crossings, equiv, gatesim, rtl, bench,

@@ -21,10 +21,10 @@ with fill (`6_final.def`): the bank field with its two interleaved RAM rows,
 the tag RAMs in the middle band, the queue RF in the west region and the
 response RFs in the east region.
 
-The design is **not signed off**. Release 1.0 is the best routed layout,
-run 10, and is named in the Release section below. The RTL is frozen at
+The design is **not signed off**. Release 1.0 is commit e020f0b, the best
+routed layout, run 10 (Release section below). The RTL is frozen at
 commit 87001e2 (specification section 1). `make signoff FLOW=build/flow10
-SIGNOFF_FLAGS=--record` at commit 1d474de, with `THREADS=8`,
+SIGNOFF_FLAGS=--record` at commit 16d2907, with `THREADS=8`,
 `ROUTE_THREADS=10` and `ECO_MODES=` (the defaults since 337a043), took run
 10 from its routed database (0 router violations) through fill, GDS and the
 whole sign-off configuration. The verdict is **SIGNOFF FAIL**: 25 checks
@@ -45,7 +45,7 @@ and capture), so `make signoff` ends in failure. The runs are recorded in
 
 Every figure below names the run and commit that made it; the runs are
 described in `runs/`. Run 10's routed figures come from `make signoff` at
-1d474de (sign-off command, `build/signoff/full`) or from the own checks
+16d2907 (sign-off command, `build/signoff/full`) or from the own checks
 that it ran.
 
 | Target | Limit | Measured | Run, commit |
@@ -53,28 +53,28 @@ that it ran.
 | Hit throughput (all-hit stream) | 100 lines per 100 cycles | 100 | bench `test=workload`, 87001e2 |
 | Hit latency | at most 8 cycles | 7 | bench `test=workload`, 87001e2 |
 | Miss fill interval, 190 lclk round trip | at most 6 cycles | 5.94 (38 entries) | bench `test=workload`, 87001e2 |
-| Bench, all twelve runs | BENCH PASS | pass | run 10 sign-off, 1d474de |
-| Coverage, lines and branches | 90% | pass, 97.8% and 96.9% by the design's own bench | run 10 sign-off, 1d474de |
-| Mutants | 26 of 30 and 14 of 20 | pass, 29/30 and 19/20 (26/30 and 17/20 by the design's own bench; two survivors listed in `doc/design_review.rst`) | run 10 sign-off, 1d474de |
-| Cells at synthesis | about 50,000 | 61,778 | run 10 sign-off, 1d474de |
+| Bench, all twelve runs | BENCH PASS | pass | run 10 sign-off, 16d2907 |
+| Coverage, lines and branches | 90% | pass, 97.8% and 96.9% by the design's own bench | run 10 sign-off, 16d2907 |
+| Mutants | 26 of 30 and 14 of 20 | pass, 29/30 and 19/20 (26/30 and 17/20 by the design's own bench; two survivors listed in `doc/design_review.rst`) | run 10 sign-off, 16d2907 |
+| Cells at synthesis | about 50,000 | 61,778 | run 10 sign-off, 16d2907 |
 | Starting utilization | 48% | 48.00% (core 338.04 x 241.65 um) | run 10, `make utilization` |
-| Die area | at most 84,211 um2 | 84,210 um2 | run 10 sign-off, 1d474de |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack open; clocks, electrical fail | run 10, `make signoff`, 1d474de |
-| Setup, routed, SS | no negative slack | -140.3 ps, 783 endpoints, 37.9 ns in all (run 9: -186.6 ps, 1,412) | run 10 sign-off, 1d474de |
-| `attr_data` output setup, SS | no negative slack | -4.9 ps, 8 endpoints (run 9: -64.7 ps, 42) | run 10 sign-off, 1d474de |
-| Hold, routed, FF | no negative slack | -18.4 ps func, 2 endpoints; -43.1 ps shift, 13 endpoints | run 10 sign-off, 1d474de |
-| `ltx_` output hold, shift, FF | no negative slack | -4.2 ps, 8 endpoints (run 9: -101.2 ps, 67) | run 10 sign-off, 1d474de |
-| cclk port register skew | 47.15 ps | pass (run 9: 691 of 3,513 over) | run 10 sign-off, 1d474de |
-| Clock slew, TT | 60 ps | 152.6 ps at 937 of 13,805 clock pins | run 10 sign-off, 1d474de |
-| Signal slew, SS | 0.32 ns | 286 pins over, worst 0.423 ns | run 10 sign-off, 1d474de |
-| Capacitance | Liberty limits | pass | run 10 sign-off, 1d474de |
-| Input buffers, clock tree from each port | every port buffered | cclk has none and drives 6 registers directly | run 10 sign-off, 1d474de |
+| Die area | at most 84,211 um2 | 84,210 um2 | run 10 sign-off, 16d2907 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack open; clocks, electrical fail | run 10, `make signoff`, 16d2907 |
+| Setup, routed, SS | no negative slack | -140.3 ps, 783 endpoints, 37.9 ns in all (run 9: -186.6 ps, 1,412) | run 10 sign-off, 16d2907 |
+| `attr_data` output setup, SS | no negative slack | -4.9 ps, 8 endpoints (run 9: -64.7 ps, 42) | run 10 sign-off, 16d2907 |
+| Hold, routed, FF | no negative slack | -18.4 ps func, 2 endpoints; -43.1 ps shift, 13 endpoints | run 10 sign-off, 16d2907 |
+| `ltx_` output hold, shift, FF | no negative slack | -4.2 ps, 8 endpoints (run 9: -101.2 ps, 67) | run 10 sign-off, 16d2907 |
+| cclk port register skew | 47.15 ps | pass (run 9: 691 of 3,513 over) | run 10 sign-off, 16d2907 |
+| Clock slew, TT | 60 ps | 152.6 ps at 937 of 13,805 clock pins | run 10 sign-off, 16d2907 |
+| Signal slew, SS | 0.32 ns | 286 pins over, worst 0.423 ns | run 10 sign-off, 16d2907 |
+| Capacitance | Liberty limits | pass | run 10 sign-off, 16d2907 |
+| Input buffers, clock tree from each port | every port buffered | cclk has none and drives 6 registers directly | run 10 sign-off, 16d2907 |
 | Skew, cclk / lclk / pclk, slow | 80 ps | 161.1 / 23.4 / 21.9 ps (run 9: 338.3 / 4.6 / 20.3) | run 10, `scripts/clock_report.tcl` |
 | Insertion, cclk / lclk / pclk, slow | at most 350 ps | 459.1 / 158.5 / 117.7 ps (run 9: 605.1 / 194.8 / 117.7) | run 10, `scripts/clock_report.tcl` |
 | Detailed route | 0 violations | 0, six passes | run 10, 3aede0b |
-| DRC, LVS, routing, IR | pass | pass; IR drop 2.84% (19.9 mV) | run 10 sign-off, 1d474de |
-| Power on the bench workload | (recorded) | 184.2 mW, 155.0 mW of it in the RAMs | run 10 sign-off, 1d474de |
-| Final utilization | (recorded) | 50.3%, 72,984 placed cells | run 10 sign-off, 1d474de |
+| DRC, LVS, routing, IR | pass | pass; IR drop 2.84% (19.9 mV) | run 10 sign-off, 16d2907 |
+| Power on the bench workload | (recorded) | 184.2 mW, 155.0 mW of it in the RAMs | run 10 sign-off, 16d2907 |
+| Final utilization | (recorded) | 50.3%, 72,984 placed cells | run 10 sign-off, 16d2907 |
 | SLVT share of cells | at most 28% | 3.89% of 72,984 cells | run 10, `make vt_share` |
 | Hold buffers | as few as the skew allows | 795 func, 141 shift, 196 capture after the tree, 2 more on global routes (run 9: 2,601 func, 333 shift) | run 10, 835b72e and 3aede0b |
 | Scan chains | at most 600 flip-flops, one domain | 26 chains, 53 to 568 | run 6, 2e3f0f3 |
@@ -116,7 +116,8 @@ ports and an unchecked bound of the bench are listed in
 
 ## Release
 
-Release 1.0 is run 10's routed database, and it is **not signed off**.
+Release 1.0 is commit **e020f0b**, which builds run 10's routed database,
+and it is **not signed off**.
 Its misses are the open rows of the table above, each with its figure, and
 `signoff/pending` gives each cause. `signoff run signoff/berwick_pac.toml
 --release` was not run, since items are open and its release bars fail
