@@ -370,3 +370,19 @@ wire), since the copies are cut by count and not by place. Three causes
 are therefore left for the next tree: gate copies cut by place with a
 leaf radius, upper levels placed at the centre of the sinks they actually
 feed, and a buffer on the cclk port net ahead of the controller.
+
+11. ECO round, not finished
+===========================
+
+An ECO round in func (``make eco ECO_MODES=func ROUTE_THREADS=6``) ran on a
+copy of run 10's routed database in ``build/flow10e``, to try the stage and
+its retry after DRT-1231. On placement estimates it found 2 hold endpoints
+and added 2 hold cells, and ``repair_tie_fanout`` replaced all 458 low and
+130 high tie cells with new ones, so every tie net lost its wires. The
+first attempt was stopped by the machine's memory limit beside the sign-off
+run (its detailed route held 25 GB). The second, alone with CI, was still in
+the detailed route's first pass when this record was written: 70% done
+after 41 minutes at 32.6 GB, with 177 violations and no DRT-1231, so the
+retry path has still not run. Its slack on extracted parasitics is not
+known. Since the round repairs on placement estimates, it does not see the
+routed misses of section 8, which is why release 1.0 leaves it out.

@@ -184,8 +184,9 @@ b189e4e it took 24 min 51 s on this machine with `THREADS=4`, while a
 ten-thread route stage shared the cores; synthesis to the power grid took
 8 minutes, the global stage with its timing reports 14, and the checks of the
 placed design 6. Run one after the other at commits
-68ccfba and b10b740, the same steps took 2,469 s and 2,646 s. The aim of
-20 minutes is still missed.
+68ccfba and b10b740, the same steps took 2,469 s and 2,646 s. At commit
+e3d1613 CI passed in 30 min 24 s, again at four threads, beside a six-thread
+detailed route. The aim of 20 minutes is still missed.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the
 sign-off command on every group, mode and corner, and then the own checks
