@@ -121,11 +121,11 @@ route: grepair
 GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [concat $$vts $$repair_vts] {string cat $$platform/gds/asap7sc7p5t_28_$${vt}_220121a.gds}] ,]')
 
 # ECO_MODES lists the modes of ECO rounds on the routed database, for
-# example func. Each round reroutes in detail, which takes most of an hour
-# and about 25 GB at this size, and it repairs on placement estimates, which
-# do not see the misses of the routed layout. By default the routed database
-# passes through unchanged, as in release 1.0. The list is part of the
-# stage's hash, so a change of it runs the stage again.
+# example func. Each round repairs on the extracted wires and reroutes in
+# detail, which took most of an hour and about 25 GB at this size. By
+# default the routed database passes through unchanged, as in release 1.0.
+# The list is part of the stage's hash, so a change of it runs the stage
+# again.
 ECO_MODES ?=
 
 eco: route

@@ -1,11 +1,12 @@
 # ============================================================================
 # eco.tcl: timing repair on the routed database of berwick_pac
 # ============================================================================
-# One round of repair on the routed database: tie fan-out, slew and
-# capacitance, and hold. Cells that were there before stay where they are,
-# new and resized cells are legalized around them, the nets whose pins
-# changed lose their wires, and the global and detailed routers route those
-# nets again. The result is measured on extracted parasitics.
+# One round of repair on the routed database, timed on its extracted wires:
+# in func, slew and capacitance, then setup by cell sizing and threshold
+# voltage swaps; in every mode, hold. Cells that were there before stay
+# where they are, new and resized cells are legalized around them, the nets
+# whose pins changed lose their wires, and the global and detailed routers
+# route those nets again. The result is measured on extracted parasitics.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
@@ -43,17 +44,19 @@ proc slack_line {label} {
   return $line
 }
 
-# The resizer cannot work once SPEF has been read (EST-0104), so the round
-# runs on placement estimates and the extracted wires measure it at the end.
-# Repair skips nets that case analysis holds constant, such as those of
-# test_mode, whose slew sign-off still measures in every mode (2.46 ns on a
-# clock controller's SE pin in run 8), so the constant nets are repaired
-# with the mode's case analysis lifted; it is set again for timing. Tie
-# cells are fanned out at global placement: fanned out again here, every
-# tie cell was replaced and every tie net lost its wires (run 10's ECO round).
+# The repair reads the routed wires: the round's input is extracted (or its
+# SPEF read when newer) for the slow and fast corners. A net that the
+# repair changes is timed on its global route from then on, and the global
+# router must be set up for that before the first change (without it the
+# resizer stopped with signal 11 on run 10's routed database). Rebuffering
+# builds its trees from global routes, which a routed database does not
+# hold for every net (RSZ-0074 on run 10's), so setup is repaired only by
+# sizing and threshold-voltage swaps, which keep every wire's ends.
 set report [open $reports/eco_$mode.txt w]
 set held {test_mode tclk}
-estimate_parasitics -placement
+global_route -congestion_iterations $groute_overflow_iterations -allow_congestion
+routed_parasitics $build_dir/$input.odb $build_dir/$input.spef {slow fast}
+puts $report [slack_line "$mode, before repair:"]
 
 # Cells and their connections before the repair
 set before [dict create]
@@ -67,8 +70,12 @@ foreach net [$block getNets] {
   }]]
 }
 
-# Setup was repaired on global-route parasitics in the route stage and is
-# only measured here.
+# Repair skips nets that case analysis holds constant, such as those of
+# test_mode, whose slew sign-off still measures in every mode (2.46 ns on a
+# clock controller's SE pin in run 8), so the constant nets are repaired
+# with the mode's case analysis lifted; it is set again for timing. Tie
+# cells are fanned out at global placement: fanned out again here, every
+# tie cell was replaced and every tie net lost its wires (run 10's ECO round).
 if {$mode eq "func"} {
   foreach port $held {
     unset_case_analysis [get_ports $port]
@@ -77,10 +84,13 @@ if {$mode eq "func"} {
   foreach port $held {
     set_case_analysis 0 [get_ports $port]
   }
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
 set_dont_use [get_lib_cells $hold_cells]
+puts $report [slack_line "$mode, after repair, before routing:"]
 
 # Only new and changed cells move in legalization.
 set locked {}

@@ -78,3 +78,43 @@ run 12, after the repair           -1.2          4           +5.3
 Why the same placement routes globally with more wire and overflow under
 this tree than under run 12's was not read. Run 13's detailed route has not
 run; it waits for the machine's one detailed route at a time.
+
+4. Repair on extracted wires, tried on run 10's routed database
+================================================================
+
+Until now the ECO round repaired on placement estimates, which do not see
+the misses of a routed layout (run 10's round, ``r10_cclk_tree.rst``
+section 11). While run 13's detailed route ran, the resizer was tried on a
+copy of run 10's routed database (``6_route.odb``) with its extracted wires
+(``6_final.spef``, read for the slow and fast corners), in func, at two
+threads, without legalizing or routing the result. Each step was a short
+OpenROAD session of its own with the flow's settings.
+
+- With the SPEF read, the timer gave setup -140.274 ps on 959 endpoints and
+  hold -18.379 ps, the figures of run 10's sign-off (-140.3 ps, -18.4 ps).
+- ``repair_timing -setup`` stopped with signal 11 in the global router
+  (``GlobalRouter::addDirtyNet``, from a pin swap) when no global route had
+  been set up; with ``-skip_pin_swap`` it stopped the same way in
+  rebuffering (``getPinGridPositions``). After ``global_route`` on the
+  routed database (9 to 11 s), it stopped at once with RSZ-0074 ("Failed
+  to build tree from global routes ... found route to 1 pins, expected 2")
+  in rebuffering and again in buffer removal.
+- Sizing and threshold-voltage swaps only (``-skip_pin_swap
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal``) ran to its end
+  in 208 s: 1,153 cells resized (278 up, 873 to a faster threshold
+  voltage), violating endpoints 959 -> 129, the sum of endpoint slack
+  -30.6 -> -11.4 ns, the worst endpoint (``release_valid``) -140.3 ->
+  -136.6 ps. The changed nets lost their wires (2,365), so they are routed
+  again by the round.
+- ``repair_timing -hold`` at 5 ps margin found 11 endpoints and added 11
+  hold buffers in 6 s: -18.4 -> +5.3 ps.
+- ``repair_design`` with 20% margins found 442 slew misses and resized 57
+  cells and added 439 buffers on 413 nets in 52 s; the pins over 320 ps at
+  the slow corner fell from 344 to 34 (worst 423.1 -> 395.4 ps), the rest
+  on nets that it had buffered, now timed on estimates.
+
+The ECO round (``flow/eco.tcl``) now works this way: the global router is
+set up, the input's wires are extracted (or its SPEF read), and in func
+slew and capacitance are repaired, then setup by sizing only; hold is
+repaired in every mode; legalization and the reroute of the changed nets
+follow as before. Figures after rerouting are not known yet.
