@@ -118,3 +118,94 @@ set up, the input's wires are extracted (or its SPEF read), and in func
 slew and capacitance are repaired, then setup by sizing only; hold is
 repaired in every mode; legalization and the reroute of the changed nets
 follow as before. Figures after rerouting are not known yet.
+
+5. Detailed route
+=================
+
+``make route FLOW=build/flow13 THREADS=8 ROUTE_THREADS=10`` at commit
+``90bdfbe`` (stages up to the global route and repair found unchanged)
+started from ``6_grepair.odb`` at 11:26 and wrote ``6_route.odb`` at
+14:05: 2 h 39 min in all, 2 h 31 min of it in the detailed router, whose
+peak was 33.4 GB. It ended with no violation and no antenna violation,
+1,306,564 um of wire and 1,046,865 vias (run 10: 1,343,870 um, 1,012,301).
+
+=====  ============  ======  ======  =====  ====  ====  ====  ========
+Run    pass 0        1       2       3      4     5     6     7
+=====  ============  ======  ======  =====  ====  ====  ====  ========
+13     32,494        7,920   6,414   574    31    14    14    0
+12     33,118        9,476   (stopped in pass 3)
+10     30,547        6,302   (six passes to 0)
+=====  ============  ======  ======  =====  ====  ====  ====  ========
+
+The sign-off of this database (``make signoff FLOW=build/flow13
+SIGNOFF_FLAGS=--record``, no ECO round) and an ECO round on a copy of it
+(``make eco FLOW=build/flow13e 'ECO_MODES=func shift'``) started side by
+side at 14:06.
+
+6. Sign-off of the routed database
+==================================
+
+``make signoff FLOW=build/flow13 SIGNOFF_FLAGS=--record THREADS=8
+ROUTE_THREADS=10`` at commit ``52b1650`` found every stage to the route
+unchanged, passed the routed database through the ECO stage unchanged (no
+ECO round), wrote fill and GDS by 14:06, and the sign-off command ran from
+14:06 to 14:58 (``runs/signoff.csv`` renewed). Verdict: SIGNOFF FAIL, 24
+groups passed; crossings, slack, clocks and electrical failed.
+
+====================================  ==================================  ==================================
+Item                                  run 10 (16d2907)                    run 13
+====================================  ==================================  ==================================
+setup, SS, func and capture           -140.3 ps, 783 endpoints, 37.9 ns   -80.5 ps, 122 endpoints, 1.85 ns
+``attr_data`` output setup, SS        -4.9 ps, 8 endpoints                pass
+hold, func and capture, FF            -18.4 ps, 2 endpoints               -6.3 ps, 7 endpoints
+hold, shift, FF / TT / SS             -43.1 / -16.3 / pass ps             -48.2 / -39.2 / -29.7 ps (18 / 11 / 10)
+``ltx_`` output hold, shift, FF       -4.2 ps, 8 endpoints                -9.5 ps, 20 endpoints
+clock tree from each port             cclk drives 6 registers directly    pass
+clock slew, TT                        152.6 ps, 937 of 13,805 pins        70.7 ps, 13 of 13,805 pins
+signal slew, SS / TT / FF             286 / 65 / 122 pins                 83 / 76 / 77 pins
+capacitance                           pass                                1 pin, 23.51 fF against 23.04
+input buffers                         cclk has none                       pass
+crossings                             pass                                2 unlisted (see below)
+placed cells, utilization             72,984, 50.3%                       73,927, 50.5%
+wire                                  1,343,870 um                        1,306,564 um
+power on the bench workload           184.2 mW                            186.3 mW
+IR drop                               2.84%                               2.86% (20.0 mV)
+====================================  ==================================  ==================================
+
+The worst setup path runs from ``u_miss.header_tag[1]`` to
+``u_miss.header_known[24]`` in the miss table; the shift-mode hold misses
+are on synchronizer first stages (``u_link.rsp_write_gray`` to
+``u_link.u_rsp_write_sync.stage1``), where tclk reaches the lclk launch
+about 200 ps before the cclk capture; the func hold misses are on the
+intake queue RAM's write data; the worst signal slews are on the scan
+enable pins of the miss table's clock-gate copies.
+
+Crossings failed on the scan outputs alone: the lclk and pclk chains now
+end at ``u_link.ltx_handle_q[9]`` and ``u_regs.config_value[3]`` (run 10:
+``u_link.ltx_tag_q[2]`` and ``apb_prdata[17]``), since chains are stitched
+by location, so the entry for those two scan outputs named registers that
+no longer end a chain, and the qualified entry of ``u_regs.config_value``
+took its chain's scan output. The entry now names the new registers and
+comes first; ``signoff run --only crossings`` on this database then
+passed.
+
+The own checks at the same make (``make -k own_checks``) on
+``6_final.odb``: starting utilization 47.97% (pass), SLVT 4.26% of 73,927
+cells (pass), and the clock report:
+
+======  =====  ========  =================  ===============
+Clock   Mode   Corner    Insertion (ps)     Skew (ps)
+======  =====  ========  =================  ===============
+cclk    func   slow      379.4              134.8
+cclk    func   typical   308.8              106.7
+cclk    func   fast      273.8              94.9
+lclk    func   slow      175.0              34.9
+pclk    func   slow      115.5              13.6
+tclk    shift  slow      420.4              152.0
+tclk    shift  typical   324.2              106.7
+tclk    shift  fast      284.6              99.5
+======  =====  ========  =================  ===============
+
+Against run 10 (cclk 161.1 / 459.1 ps at slow) skew fell by 26 ps and
+insertion by 80 ps; both still miss 80 and 350 ps at slow. Routed, the
+cclk skew is 31 ps above the tree stage's estimate (103.7 ps).

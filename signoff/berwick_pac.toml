@@ -102,6 +102,19 @@ reason = "scan flip-flops and chains are added by the flow after synthesis, and 
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# Scan outputs of the pclk and lclk chains. Chains are stitched by
+# location, so the flip-flop that ends each of them follows the placement
+# (run 10: apb_prdata[17] and u_link.ltx_tag_q[2]; run 13:
+# u_regs.config_value[3] and u_link.ltx_handle_q[9]), and a new placement
+# needs this entry renewed from the sign-off's list of unlisted crossings.
+# It comes first, so that it takes these paths before the qualified entry
+# of u_regs.config_value below.
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.config_value", "u_link.ltx_handle_q"]
+to     = ["scan_out"]
+reason = "the last flip-flops of the pclk and lclk scan chains drive their scan_out ports, which func and capture time against cclk; the ports carry data only in shift, where tclk clocks every chain"
+
 # Reset ports, functional mode
 [[crossing]]
 scheme = "reset"
@@ -155,13 +168,6 @@ reason = "the pclk reset level enters cclk through the configuration's pac_sync 
 scheme = "qualified"
 from   = ["u_regs.config_value", "u_regs.snapshot"]
 reason = "configuration and counter snapshot words, held until their toggle has crossed"
-
-# Scan outputs of the pclk and lclk chains
-[[crossing]]
-scheme = "other"
-from   = ["apb_prdata[17]", "u_link.ltx_tag_q[2]"]
-to     = ["scan_out"]
-reason = "the last flip-flops of the pclk and lclk scan chains drive their scan_out ports, which func and capture time against cclk; the ports carry data only in shift, where tclk clocks every chain"
 
 # ----------------------------------------------------------------------------
 # Structure
