@@ -209,3 +209,32 @@ tclk    shift  fast      284.6              99.5
 Against run 10 (cclk 161.1 / 459.1 ps at slow) skew fell by 26 ps and
 insertion by 80 ps; both still miss 80 and 350 ps at slow. Routed, the
 cclk skew is 31 ps above the tree stage's estimate (103.7 ps).
+
+7. The routed cclk tree
+=======================
+
+``scripts/clock_sinks.tcl`` on ``6_final.odb`` (func, slow corner,
+extracted wires) and ``scripts/clock_picture.py`` drew the tree:
+
+.. code-block:: sh
+
+   SINKS_ODB=build/flow13/6_final.odb SINKS_OUT=build/diag13/sinks.txt \
+     SINKS_CSV=build/diag13/sinks_6_final.csv \
+     openroad -exit -no_init -threads 2 scripts/clock_sinks.tcl
+   $PYTHON_EXE scripts/clock_picture.py --table build/diag13/sinks_6_final.csv \
+     --def build/flow13/6_final.def --lef-dir /opt/orfs/flow/platforms/asap7/lef \
+     --out runs/r13_cclk_tree.png --title "run 13 cclk, 6_final, slow corner, arrival at each net's driver"
+
+.. image:: r13_cclk_tree.png
+
+Of 13,499 sinks, the 13,475 register clock pins arrive between 315.0 and
+379.4 ps, a spread of 64.4 ps; the 24 RAM clock pins arrive between 244.6
+ps (``u_bank_2.u_data_3``) and 334.2 ps (``u_bank_3.u_tag``). The skew of
+134.8 ps is thus the early RAMs against the late registers: the data RAMs
+are hung about 50 ps before the registers on purpose (their read path),
+and they land between 244.6 and 304.4 ps, so the hanging, which did not
+settle (``r12_snoop_bypass.rst`` section 6), leaves some of them further ahead than intended. The
+latest registers are the intake slots' (up to 379.4 ps; the 160 registers
+of each of ``u_intake.gen_slot[0]`` and ``[1]`` stand in a column about
+6.6 x 116 um at the west edge). The layout picture of the final database with fill is
+``runs/r13_final.png``, drawn by ``flow/layout_image.py``.

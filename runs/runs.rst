@@ -23,7 +23,8 @@ router could not clear, then with double spacing alone (rows marked 2). Its
 detailed-route row is the flow's own timer on the extracted final database,
 before sign-off. From run 11 on, placement estimates carry the signal wire
 capacitance fitted to extraction, so its placement and tree rows read worse
-than run 10's for the same wires.
+than run 10's for the same wires. Run 13's detailed-route row is its sign-off's
+(func; hold in shift -48.2 ps).
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -57,6 +58,7 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 12   b1dfa6a   global route     -1.2        \-          +5.3       0               \-     9,744      r12_snoop_bypass.rst
 13   b1dfa6a   clock tree       -16.1       -0.28       +10.0      \-              \-     9,744      r13_tree_repeaters.rst
 13   b1dfa6a   global route     -0.007      \-          +5.0       8               \-     9,744      r13_tree_repeaters.rst
+13   b1dfa6a   detailed route   -80.5       -1.85       -6.3       8               0      9,744      r13_tree_repeaters.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
