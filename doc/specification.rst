@@ -28,8 +28,12 @@ exceeds it with the smallest entry count that keeps one fill every six cycles
 registers and transfer rules are given in the interface document; this
 document describes how the block meets them.
 
-The RTL is frozen at commit ``87001e2``. A later RTL change needs a reason
+The RTL was frozen at commit ``87001e2``. A later RTL change needs a reason
 from a report, a review or a failing test, and its commit names that reason.
+One such change has been made since: the assembler's hit-only bypass from
+the queue write to the read issue (commit ``b1dfa6a``, from the setup
+misses of run 10; review table row I9 and section 7 of the design review),
+so the RTL of runs 12 and 13 is that commit's.
 
 2. Units
 ========

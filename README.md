@@ -14,77 +14,86 @@ register stages. The block is one flat level, `berwick_pac`, in ASAP7 at
 1.06 GHz, with 23 SRAM macros and four clocks (cclk, lclk, pclk, tclk) in
 three modes (func, shift, capture).
 
-![Routed layout of run 10](runs/r10_final.png)
+![Routed layout of run 13](runs/r13_final.png)
 
-The picture is drawn by `flow/layout_image.py` from run 10's final database
+The picture is drawn by `flow/layout_image.py` from run 13's final database
 with fill (`6_final.def`): the bank field with its two interleaved RAM rows,
 the tag RAMs in the middle band, the queue RF in the west region and the
 response RFs in the east region.
 
-The design is **not signed off**. Release 1.0 is commit e020f0b, the best
-routed layout, run 10 (Release section below). The RTL is frozen at
-commit 87001e2 (specification section 1). `make signoff FLOW=build/flow10
-SIGNOFF_FLAGS=--record` at commit 16d2907, with `THREADS=8`,
-`ROUTE_THREADS=10` and `ECO_MODES=` (the defaults since 337a043), took run
-10 from its routed database (0 router violations) through fill, GDS and the
-whole sign-off configuration. The verdict is **SIGNOFF FAIL**: 25 checks
-pass (drc, lvs, routing, grid, macros, placement, structure, crossings,
-equiv, gatesim, rtl, bench, coverage, mutants, power, ir, sdc, constrained,
-exceptions, corners, parasitics, goals among them), slack is open, and
-clocks and electrical fail. Every miss is listed in `signoff/pending` with
-its figure and cause. Two of them have no pending row and make the verdict
-FAIL rather than OPEN: the tree built by script starts at the clock
-controller, so the cclk port has no input buffer and drives the
-controller's 6 registers directly. Of the own checks that `make signoff`
-runs next, utilization, SLVT share, scan shift, four-state reset and the OCC
-simulations pass, and the clock report fails on cclk (and on tclk in shift
-and capture), so `make signoff` ends in failure. The runs are recorded in
-`runs/`, run 10 in `runs/r10_cclk_tree.rst`.
+The design is **not signed off**. The latest sign-off is run 13's: `make
+signoff FLOW=build/flow13 SIGNOFF_FLAGS=--record` at commit 52b1650, with
+`THREADS=8`, `ROUTE_THREADS=10` and no ECO round, took run 13 (RTL b1dfa6a,
+routed with 0 router violations) through fill, GDS and the whole sign-off
+configuration. The verdict is **SIGNOFF FAIL**: 24 groups pass (drc, lvs,
+routing, grid, macros, placement, structure, equiv, gatesim, rtl, bench,
+coverage, mutants, power, ir, sdc, constrained, exceptions, corners,
+parasitics, goals among them); slack, clocks and electrical fail on the
+misses listed in `signoff/pending`, and crossings failed on the entry for
+the lclk and pclk scan outputs, which named run 10's chain ends (renewed at
+152ec33; `signoff run --only crossings` on run 13 then passed). Of the own
+checks that `make signoff` runs next, utilization, SLVT share, scan shift,
+four-state reset and the OCC simulations pass, and the clock report fails
+on cclk skew at every corner, cclk insertion at the slow corner and tclk in
+shift and capture, so `make signoff` ends in failure. The hand-off views of
+run 13 were built and their checks passed in the same make.
+
+An ECO round that repairs on the extracted wires (commit 52b1650,
+`runs/r13_tree_repeaters.rst` sections 4 and 8) was running on a copy of
+run 13 at the end of this work and has no sign-off yet. Release 1.0 is
+still commit e020f0b, run 10 (Release section below). The RTL of run 13 is
+commit b1dfa6a (specification section 1). The runs are recorded in
+`runs/`, run 13 in `runs/r13_tree_repeaters.rst`.
 
 ## Targets and results
 
 Every figure below names the run and commit that made it; the runs are
-described in `runs/`. Run 10's routed figures come from `make signoff` at
-16d2907 (sign-off command, `build/signoff/full`) or from the own checks
-that it ran.
+described in `runs/`. Run 13's routed figures come from `make signoff` at
+52b1650 (sign-off command, `build/signoff/full`) or from the own checks
+that it ran; run 10's are in brackets where they help.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Hit throughput (all-hit stream) | 100 lines per 100 cycles | 100 | bench `test=workload`, 87001e2 |
-| Hit latency | at most 8 cycles | 7 | bench `test=workload`, 87001e2 |
-| Miss fill interval, 190 lclk round trip | at most 6 cycles | 5.94 (38 entries) | bench `test=workload`, 87001e2 |
-| Bench, all twelve runs | BENCH PASS | pass | run 10 sign-off, 16d2907 |
-| Coverage, lines and branches | 90% | pass, 97.8% and 96.9% by the design's own bench | run 10 sign-off, 16d2907 |
-| Mutants | 26 of 30 and 14 of 20 | pass, 29/30 and 19/20 (26/30 and 17/20 by the design's own bench; two survivors listed in `doc/design_review.rst`) | run 10 sign-off, 16d2907 |
-| Cells at synthesis | about 50,000 | 61,778 | run 10 sign-off, 16d2907 |
-| Starting utilization | 48% | 48.00% (core 338.04 x 241.65 um) | run 10, `make utilization` |
-| Die area | at most 84,211 um2 | 84,210 um2 | run 10 sign-off, 16d2907 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack open; clocks, electrical fail | run 10, `make signoff`, 16d2907 |
-| Setup, routed, SS | no negative slack | -140.3 ps, 783 endpoints, 37.9 ns in all (run 9: -186.6 ps, 1,412) | run 10 sign-off, 16d2907 |
-| `attr_data` output setup, SS | no negative slack | -4.9 ps, 8 endpoints (run 9: -64.7 ps, 42) | run 10 sign-off, 16d2907 |
-| Hold, routed, FF | no negative slack | -18.4 ps func, 2 endpoints; -43.1 ps shift, 13 endpoints | run 10 sign-off, 16d2907 |
-| `ltx_` output hold, shift, FF | no negative slack | -4.2 ps, 8 endpoints (run 9: -101.2 ps, 67) | run 10 sign-off, 16d2907 |
-| cclk port register skew | 47.15 ps | pass (run 9: 691 of 3,513 over) | run 10 sign-off, 16d2907 |
-| Clock slew, TT | 60 ps | 152.6 ps at 937 of 13,805 clock pins | run 10 sign-off, 16d2907 |
-| Signal slew, SS | 0.32 ns | 286 pins over, worst 0.423 ns | run 10 sign-off, 16d2907 |
-| Capacitance | Liberty limits | pass | run 10 sign-off, 16d2907 |
-| Input buffers, clock tree from each port | every port buffered | cclk has none and drives 6 registers directly | run 10 sign-off, 16d2907 |
-| Skew, cclk / lclk / pclk, slow | 80 ps | 161.1 / 23.4 / 21.9 ps (run 9: 338.3 / 4.6 / 20.3) | run 10, `scripts/clock_report.tcl` |
-| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 459.1 / 158.5 / 117.7 ps (run 9: 605.1 / 194.8 / 117.7) | run 10, `scripts/clock_report.tcl` |
-| Detailed route | 0 violations | 0, six passes | run 10, 3aede0b |
-| DRC, LVS, routing, IR | pass | pass; IR drop 2.84% (19.9 mV) | run 10 sign-off, 16d2907 |
-| Power on the bench workload | (recorded) | 184.2 mW, 155.0 mW of it in the RAMs | run 10 sign-off, 16d2907 |
-| Final utilization | (recorded) | 50.3%, 72,984 placed cells | run 10 sign-off, 16d2907 |
-| SLVT share of cells | at most 28% | 3.89% of 72,984 cells | run 10, `make vt_share` |
-| Hold buffers | as few as the skew allows | 795 func, 141 shift, 196 capture after the tree, 2 more on global routes (run 9: 2,601 func, 333 shift) | run 10, 835b72e and 3aede0b |
-| Scan chains | at most 600 flip-flops, one domain | 26 chains, 53 to 568 | run 6, 2e3f0f3 |
-| Scan shift simulation, routed netlist | every chain shifts | pass, 26 chains, 818 shift cycles | run 10, `make scan_shift` |
-| Four-state reset check | no control output unknown | pass, 27,457 samples | run 10, `make reset_xcheck` |
-| Clock-controller simulations | two full-width pulses | pass, both controllers | run 10, `make occ` |
+| Hit throughput (all-hit stream) | 100 lines per 100 cycles | 100 | run 13 sign-off (bench `test=workload`), 52b1650 |
+| Hit latency | at most 8 cycles | 7 | run 13 sign-off (bench `test=workload`), 52b1650 |
+| Miss fill interval, 190 lclk round trip | at most 6 cycles | 5.94 (38 entries) | run 13 sign-off (bench `test=workload`), 52b1650 |
+| Bench, all twelve runs | BENCH PASS | pass | run 13 sign-off, 52b1650 |
+| Coverage, lines and branches | 90% | pass, 100% of 680 lines and of 289 branches | run 13 sign-off, 52b1650 |
+| Mutants | 85% and 70% | pass, 29/30 and 19/20 (two survivors of the design's own bench listed in `doc/design_review.rst`) | run 13 sign-off, 52b1650 |
+| Cells at synthesis | about 50,000 | 61,758 | run 13 sign-off, 52b1650 |
+| Starting utilization | 48% | 47.97% (core 338.04 x 241.65 um) | run 13, `make utilization` |
+| Die area | at most 84,211 um2 | 84,210 um2 | run 13 sign-off, 52b1650 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; crossings, slack, clocks, electrical fail | run 13, `make signoff`, 52b1650 |
+| Setup, routed, SS | no negative slack | -80.5 ps, 122 endpoints, 1.85 ns in all (run 10: -140.3 ps, 783, 37.9 ns) | run 13 sign-off, 52b1650 |
+| `attr_data` output setup, SS | no negative slack | pass (run 10: -4.9 ps, 8 endpoints) | run 13 sign-off, 52b1650 |
+| Hold, routed | no negative slack | func FF -6.3 ps, 7 endpoints; shift -48.2 ps FF, -39.2 TT, -29.7 SS, 18 endpoints at FF (run 10: -18.4 func, -43.1 shift) | run 13 sign-off, 52b1650 |
+| `ltx_` output hold, shift, FF | no negative slack | -9.5 ps, 20 endpoints (run 10: -4.2 ps, 8) | run 13 sign-off, 52b1650 |
+| cclk port register skew | 47.15 ps | pass, 26.4 ps at SS | run 13 sign-off, 52b1650 |
+| Clock slew, TT | 60 ps | 70.7 ps at 13 of 13,805 clock pins (run 10: 152.6 ps at 937) | run 13 sign-off, 52b1650 |
+| Signal slew | 0.32 ns | 83 pins over at SS, 76 at TT, 77 at FF, worst 0.379 ns (run 10: 286 at SS, 0.423 ns) | run 13 sign-off, 52b1650 |
+| Capacitance | Liberty limits | 1 pin, 23.51 fF against 23.04 fF | run 13 sign-off, 52b1650 |
+| Input buffers, clock tree from each port | every port buffered | pass (run 10: cclk had none) | run 13 sign-off, 52b1650 |
+| Crossings | every crossing listed | 2 scan outputs unlisted at 52b1650; pass with the renewed entry (`signoff run --only crossings`) | run 13, 152ec33 |
+| Skew, cclk / lclk / pclk, slow | 80 ps | 134.8 / 34.9 / 13.6 ps; registers alone 64.4 ps, RAM pins 244.6 to 334.2 ps against registers 315.0 to 379.4 (run 10: 161.1 / 23.4 / 21.9) | run 13, `scripts/clock_report.tcl`, `scripts/clock_sinks.tcl` |
+| Skew, cclk, typical / fast | 80 ps | 106.7 / 94.9 ps | run 13, `scripts/clock_report.tcl` |
+| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 379.4 / 175.0 / 115.5 ps (run 10: 459.1 / 158.5 / 117.7); cclk 308.8 typical, 273.8 fast | run 13, `scripts/clock_report.tcl` |
+| tclk in shift, slow | 80 ps skew, 350 ps insertion | 152.0 ps skew, 420.4 ps insertion | run 13, `scripts/clock_report.tcl` |
+| Detailed route | 0 violations | 0, eight passes, 2 h 31 min at 10 threads | run 13, 90bdfbe |
+| DRC, LVS, routing, IR | pass | pass; IR drop 2.86% (20.0 mV) | run 13 sign-off, 52b1650 |
+| Power on the bench workload | (recorded) | 186.3 mW, 155.0 mW of it in the RAMs | run 13 sign-off, 52b1650 |
+| Final utilization | (recorded) | 50.5%, 73,927 placed cells | run 13 sign-off, 52b1650 |
+| SLVT share of cells | at most 28% | 4.26% of 73,927 cells | run 13, `make vt_share` |
+| Hold buffers | as few as the skew allows | 2,422 func, 780 shift, 0 capture after the tree, 75 more on global routes (run 10: 795, 141, 196, and 2) | run 13, c039c79 |
+| Scan chains | at most 600 flip-flops, one domain | 26 chains, 53 to 562 | run 13 (`reports/scan_chains.txt`) |
+| Scan shift simulation, routed netlist | every chain shifts | pass, 26 chains, 818 shift cycles | run 13, `make scan_shift` |
+| Four-state reset check | no control output unknown | pass, 27,457 samples | run 13, `make reset_xcheck` |
+| Clock-controller simulations | two full-width pulses | pass, both controllers | run 13, `make occ` |
+| Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps | run 13, `make handoff_checks` in `make signoff`, 52b1650 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
-| CI time | about 20 minutes | 24 min 51 s (four threads, beside a route) | b189e4e |
+| CI time | about 20 minutes | 31 min 21 s on the CI machine | 90bdfbe |
+| `make signoff` wall time | (recorded) | about 85 min from the routed database (fill and GDS 1 min, sign-off command 52 min, own checks and views 33 min), beside an ECO round | run 13, 52b1650 |
 
-`runs/signoff.csv` holds run 10's figures, recorded by its `make signoff`.
+`runs/signoff.csv` holds run 13's figures, recorded by its `make signoff`.
 Routed figures of each run are in `runs/runs.rst`.
 
 ## Closed and open
@@ -93,50 +102,49 @@ Closed: the specification, interface, review table and protocol models; the
 whole RTL at full size; the self-checking testbench and a test-mode bench;
 the reference model; the constraints of the three modes; the flow from
 synthesis to GDS, with a fixed outline, pins from the pin order files in
-`pins/`, ties and constant nets repaired at placement, a cclk tree built by
-script, repair on global-route parasitics and an ECO stage; a routed layout
-with 0 router violations, drc, lvs and IR drop passing (run 10); `make
-signoff` to a verdict; the own checks (scan shift, four-state reset, SLVT
-share, starting utilization, clock skew and insertion); the hand-off views,
-their checks and the integration notes (`make handoff`, `make
-handoff_checks`, `doc/integration.rst`); CI through global placement.
+`pins/`, ties and constant nets repaired at placement, placement estimates
+calibrated to extraction, a cclk tree built by script with an input buffer
+at each clock port, repair on global-route parasitics and an ECO stage that
+repairs on the extracted wires; a routed layout with 0 router violations,
+drc, lvs, routing and IR drop passing (run 13); `make signoff` to a
+verdict; the own checks (scan shift, four-state reset, SLVT share, starting
+utilization, clock skew and insertion); the hand-off views, their checks
+and the integration notes (`make handoff`, `make handoff_checks`,
+`doc/integration.rst`); CI through global placement. Against run 10, run 13
+passes the clock tree from each port, the input buffers and the
+`attr_data` output setup.
 
-Run 11 builds the frozen RTL again with placement estimates calibrated to
-extraction, an input buffer at the cclk and lclk ports, leaf groups and
-gate copies within 24 um, RAMs hung up to the trunk and a
-resistance-aware global route (`runs/r11_calibrated.rst`). On global-route
-parasitics its repair reached -8.0 ps setup with 2 endpoints left (run 10:
--80.2 ps, 972). On placement estimates at SS its tree reaches the
-registers within 76.7 ps and every cclk pin within 129.6 ps, since the data
-RAMs are clocked 50 ps early on purpose, with 413.9 ps of insertion. It was
-stopped before its detailed route.
+Run 11 (`runs/r11_calibrated.rst`) built the frozen RTL again with
+placement estimates calibrated to extraction, an input buffer at the cclk
+and lclk ports, leaf groups and gate copies within 24 um, RAMs hung up to
+the trunk and a resistance-aware global route; it was stopped before its
+detailed route. Run 12 (`runs/r12_snoop_bypass.rst`) built the same flow
+with the assembler change of commit b1dfa6a (review row I9 and section 7
+of `doc/design_review.rst`); its detailed route was stopped in its third
+pass. Run 13 (`runs/r13_tree_repeaters.rst`) takes run 12's netlist and
+placement with a repeater at the midpoint of every top-level branch of the
+cclk tree and RAM hanging in up to four passes, and is the run signed off
+above. Its routed setup misses are those that repair on global routes did
+not see (-0.007 ps there, -80.5 ps extracted).
 
-Run 12 builds the same flow with an assembler change that bypasses only
-hits from the queue write to the read issue (review row I9 and section 7 of
-`doc/design_review.rst`, `runs/r12_snoop_bypass.rst`). Its global route has
-no overflow, and its repair left -1.2 ps of setup on 4 endpoints and +5.3 ps
-of hold. Its detailed route was running at the end of this work, so the
-figures in the table above are still run 10's, and no sign-off of run 11 or
-run 12 exists yet. Its tree is worse than run 11's (cclk skew 159.7 ps at
-SS on estimates, the export bus's second stage late). Run 12 was built with
-the flow of commit 5e9f5b4. The tree changes after it, a repeater on every
-top-level branch and RAM hanging in up to four passes, were tried on run
-12's placement only (the record's sections 5 and 6) and are not in run 12,
-so at later commits `make` builds run 12's folder again from the tree.
-Run 13 builds that tree on run 12's placement (`runs/r13_tree_repeaters.rst`):
-cclk skew and insertion at SS on estimates 103.7 and 403.8 ps (run 12:
-159.7 and 439.9), with the registers within 64.7 ps and insertion meeting
-350 ps at TT and FF. Its repair on global routes left one endpoint at
--0.007 ps of setup and hold at +5.0 ps; its detailed route has not run.
+Run 13's ECO round (`make eco FLOW=build/flow13e 'ECO_MODES=func shift'`,
+record sections 4 and 8) reads the extracted wires: in func, before its
+reroute, it took setup from -80.5 to +0.1 ps by resizing 92 cells after
+adding 122 slew buffers, and func hold from -6.3 to +5.0 ps with 38 hold
+cells. Its reroute, its shift round and its sign-off had not ended at the
+end of this work; `make signoff FLOW=build/flow13e 'ECO_MODES=func shift'`
+continues from the stages it finds done.
 
-Open (`signoff/pending`): setup at SS on long signal wires (the release and
-queue-write logic, the export bus's first stage, the pin tables and the
-miss table, `runs/r10_cclk_tree.rst` section 9); a few hold misses in func
-and shift; cclk skew, insertion and clock slew, whose causes in the tree
-built by script are read in section 10 of that record; the cclk port's
-input buffer; signal slew on long nets; the ECO stage, whose repair works on
-placement estimates and whose retry after DRT-1231 has not run; CI time (24 min 51 s against
-an aim of about 20). The two mutants that the bench cannot catch at the
+Open (`signoff/pending`): setup at SS on long signal wires in the miss
+table; hold in func on the intake queue RAM's write data and in shift on
+synchronizer first stages, where tclk reaches the lclk launch about 200 ps
+before the cclk capture; `ltx_` output hold in shift; clock slew at 13 leaf
+pins; signal slew at 83 pins, the worst on the scan enable pins of clock
+gate copies; one capacitance miss; cclk skew (the RAM clock pins against
+the registers) and insertion at SS, and tclk in shift; the ECO round's
+retry after DRT-1231, which has not been needed so far, so that path has
+not run; CI time (31 min 21 s against an aim of about 20); `make signoff`
+from a clean checkout, not run. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
 
@@ -164,6 +172,14 @@ hash. From the routed database on, it took 4,550 s (fill, GDS, the sign-off
 command, the own checks and the views), while an ECO experiment shared the
 machine. A rebuild from a clean checkout has not been run; its route stage
 alone took 3 hours 37 minutes in run 10.
+
+Run 13 misses less than release 1.0 on setup, clock slew, signal slew,
+output setup, the clock tree from each port and the input buffers, and
+more on hold in shift, `ltx_` output hold and one capacitance pin. Its
+views were built and checked in its `make signoff` at 52b1650 (into
+`build/flow13/handoff`, figures in the table above). No release is made
+from it before its ECO round is signed off; `doc/integration.rst` still
+gives run 10's figures.
 
 ## Layout of the repository
 
@@ -215,8 +231,11 @@ e3d1613 CI passed in 30 min 24 s, again at four threads, beside a six-thread
 detailed route, and at d3ddd9f, with the assembler change and calibrated
 estimates, in 32 min 19 s at four threads beside a ten-thread detailed
 route (synthesis to the power grid 10 minutes, the global stage with its
-timing 18, the checks of the placed design 5). The aim of 20 minutes is
-still missed.
+timing 18, the checks of the placed design 5). The CI machine passed
+commit 90bdfbe in 1,881 s (31 min 21 s). The aim of 20 minutes is still
+missed: synthesis (6 to 10 minutes) and the timing-driven global placement
+(14 to 18) run one after the other, and CI stops at global placement as
+the requirements ask.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the
 sign-off command on every group, mode and corner, and then the own checks
