@@ -119,32 +119,44 @@ I1     RAMs clocked about 100 ps after their      serious   RAM clock buffers hu
 I2     the reset ports keep a hold check          minor     set_false_path -hold on the reset ports, which  run 9 after the tree: no hold miss from
        against the ideal edge: 370 ps of                    keep their bound (spec 10.6)                    a reset port
        delay on an asynchronous path
-I3     in shift, tclk runs through all three      serious   lclk and pclk tclk branches lengthened to       run 9 signed off: -47.4 ps; run 10
-       trees; crossings and APB outputs miss                cclk's mean arrival, then hold repaired in      signed off: -43.1 ps on 13 synchronizer
-       hold by up to 274 ps                                 shift and capture (``flow/hold_modes.tcl``)     inputs, ``ltx_`` -4.2 ps (run 9: -101.2);
+I3     in shift, tclk runs through all three      serious   lclk and pclk tclk branches lengthened to       run 10 signed off: -43.1 ps on 13
+       trees; crossings and APB outputs miss                cclk's mean arrival, then hold repaired in      synchronizer inputs, ``ltx_`` -4.2 ps (run
+       hold by up to 274 ps                                 shift and capture (``flow/hold_modes.tcl``)     9: -101.2); run 13 signed off: -48.2 ps at
+                                                                                                            FF, -29.7 ps at SS on 18 synchronizer
+                                                                                                            inputs, ``ltx_`` -9.5 ps; ECO round in
+                                                                                                            shift on the extracted wires
+                                                                                                            (``r13_tree_repeaters.rst`` section 8);
                                                                                                             open
 I4     placement estimates miss long nets'        serious   setup and hold repaired on global-route         run 9: -186.6 ps signed off; run 10:
-       detours: +10 ps estimated, -271 ps                   parasitics before the detailed route; signal    -172.5 before, -80.2 after the repair,
-       extracted on the line read path                      wire capacitance of 0.206 fF/um proposed        -140.3 ps signed off; calibration applied
-                                                            (``r09_wire_correlation.rst``)                  in runs 11 and 12; open
+       detours: +10 ps estimated, -271 ps                   parasitics before the detailed route; signal    -140.3 ps; calibration applied from run
+       extracted on the line read path                      wire capacitance of 0.206 fF/um proposed        11; run 13: -0.007 ps on global routes,
+                                                            (``r09_wire_correlation.rst``)                  -80.5 ps on 122 endpoints signed off; the
+                                                                                                            ECO round repairs on the extracted wires
+                                                                                                            (run 13: +0.1 ps before its reroute); open
 I5     one tie cell of each kind for the          serious   one tie cell per load at the global stage       run 10 signed off: no tie or constant
        design (459 loads) and nets that                     (458 low, 130 high); constant nets repaired     net over a limit, capacitance and tclk's
        test_mode holds constant break slew                  at placement with case analysis lifted          buffer pass; closed
 I6     routed cclk skew 362.7 ps and insertion    serious   cclk tree built by script: gate copies of 24,   run 10 routed: skew 161.1 ps, insertion
-       622.2 ps (run 8); run 9's tree buffers               leaf buffers of 32, four levels by bisection    459.1 ps at SS, clock slew 152.6 ps at
-       the port net and balances a separate                 (spec 10.6; ``r10_cclk_tree.rst``)              TT; port-register skew passes; open
-       gate tree with 187 ps of delay buffers
+       622.2 ps (run 8); run 9's tree buffers               leaf buffers of 32, four levels by bisection    459.1 ps at SS, clock slew 152.6 ps; run
+       the port net and balances a separate                 (spec 10.6; ``r10_cclk_tree.rst``)              13 routed (top-level repeaters, four-pass
+       gate tree with 187 ps of delay buffers                                                               RAM hanging): skew 134.8 ps (registers
+                                                                                                            alone 64.4 ps), insertion 379.4 ps at SS,
+                                                                                                            clock slew 70.7 ps at 13 pins; open
 I7     the clock trunk rule at twice the width    serious   the rule doubles the spacing only               run 10's second route: 0 violations
        leaves 198 Rect Only violations that the                                                             after six passes; closed
        detailed router cannot clear (run 10)
-I8     the tree built by script starts at the     serious   a buffer on the cclk port net ahead of the      built in runs 11 and 12; not signed off;
-       controller's root gate, so the cclk port             controller                                      open (``signoff/pending``)
-       drives the controller's 6 registers with
+I8     the tree built by script starts at the     serious   a buffer on the cclk port net ahead of the      runs 11 to 13; run 13 signed off: the tree
+       controller's root gate, so the cclk port             controller                                      from each port and the input buffers pass;
+       drives the controller's 6 registers with                                                             closed
        no buffer (run 10 sign-off)
 I9     run 10 signed off: 95 endpoints to         serious   only a hit is bypassed from the queue write to  bench 12 of 12 at 7 cycles' hit latency
-       -140.3 ps from ``queue_write`` through               the read issue; a miss written in the head's    and 100% hit throughput; run 12: -14.6 ps
-       the head bypass, the probe compare and               own cycle is probed from the next cycle; the    after the tree, -1.2 ps on global routes
-       the issue logic to ``release_valid``                 snoops compare the writer copy (spec 5.1, 7)    (run 11: -68.6, -8.0); routed figures open
+       -140.3 ps from ``queue_write`` through               the read issue; a miss written in the head's    and 100% hit throughput; run 13 signed
+       the head bypass, the probe compare and               own cycle is probed from the next cycle; the    off: no failing endpoint at
+       the issue logic to ``release_valid``                 snoops compare the writer copy (spec 5.1, 7)    ``release_valid``; 6 of its 122 setup
+                                                                                                            misses start at ``queue_write`` (to
+                                                                                                            ``head_fields`` and ``queue_read_entry``),
+                                                                                                            all but one of the rest in the miss
+                                                                                                            table; open under I4
 =====  =========================================  ========  ==============================================  ==========================================
 
 6. Findings of the mutation check

@@ -172,8 +172,16 @@ power on the bench workload           184.2 mW                            186.3 
 IR drop                               2.84%                               2.86% (20.0 mV)
 ====================================  ==================================  ==================================
 
-The worst setup path runs from ``u_miss.header_tag[1]`` to
-``u_miss.header_known[24]`` in the miss table; the shift-mode hold misses
+The 122 setup misses in func at SS, by endpoint and launch (from the
+sign-off's endpoint table): 66 at the miss table's entry counters
+(``u_miss.gen_entry[*].count``, launched by ``s4_fresh``, ``s4_handle``,
+the entries' handles and ``s4_vertex``), 14 at ``u_miss.header_known`` from
+``header_tag``, 21 at ``tail_entry``, ``current_entry``, ``own_way`` and
+``held_pinned_q``, 5 at ``queue_write_reference``, 6 from ``queue_write``
+to ``u_asm.head_fields`` and ``queue_read_entry``, and 10 others, one of
+them a tag RAM's enable from the intake's vertex counter; none ends at
+``release_valid``, run 10's worst. The worst path runs from
+``u_miss.header_tag[1]`` to ``u_miss.header_known[24]`` in the miss table; the shift-mode hold misses
 are on synchronizer first stages (``u_link.rsp_write_gray`` to
 ``u_link.u_rsp_write_sync.stage1``), where tclk reaches the lclk launch
 about 200 ps before the cclk capture; the func hold misses are on the
