@@ -167,19 +167,30 @@ for {set attempt 1} {1} {incr attempt} {
     set log [read $handle]
     close $handle
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline \
+    {Pin (\S+) does not have access point} $log] {set pin}]]
   if {$attempt >= $eco_route_attempts || ![llength $pins]} {
     error $message
   }
-  set pin [lindex $pins end]
-  set pin [string map {\\ {}} $pin]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  puts $report "route attempt $attempt: $pin has no access point; [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # The router prints the database's names, whose brackets inside a name
+  # keep their backslashes (run 13's first round: u_bank_1.pin\[792\]...).
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route attempt $attempt: no cell named in $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route attempt $attempt: no net on $pin"
+    }
+    set net [$iterm getNet]
+    puts $report "route attempt $attempt: $pin has no access point; [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  flush $report
   global_route -congestion_iterations $groute_overflow_iterations -allow_congestion
 }
 check_antennas -report_file $reports/eco_antenna.rpt
