@@ -246,3 +246,47 @@ latest registers are the intake slots' (up to 379.4 ps; the 160 registers
 of each of ``u_intake.gen_slot[0]`` and ``[1]`` stand in a column about
 6.6 x 116 um at the west edge). The layout picture of the final database with fill is
 ``runs/r13_final.png``, drawn by ``flow/layout_image.py``.
+
+8. ECO rounds on the extracted wires
+====================================
+
+Each round ran ``make eco`` on ``build/flow13e``, a copy of run 13's folder
+taken once its detailed route had ended, so that the sign-off of section 6
+kept its own database. The repair is the same in every attempt below, at
+every thread count (``reports/eco_func.txt`` and ``eco_func.log``):
+
+=========================================  ==========================================
+Step, func                                 Result
+=========================================  ==========================================
+timing of the routed wires                 setup -80.5 ps at SS, hold -6.3 ps at FF
+slew and capacitance repair                134 misses: 4 cells resized, 122 buffers
+                                           on 131 nets; setup then -67.4 ps, 128
+                                           endpoints, 1.54 ns in all
+setup repair, sizing only                  92 cells resized (25 up, 67 to a faster
+                                           threshold voltage): +0.069 ps
+hold repair, 5 ps margin                   40 endpoints, 38 hold cells: +5.0 ps
+before the reroute                         setup +0.1 ps at SS, hold +5.0 ps at FF
+=========================================  ==========================================
+
+The figures before the reroute time the changed nets on their global
+routes; only the extraction after the reroute measures the round.
+
+1. ``'ECO_MODES=func shift'``, ``ROUTE_THREADS=8``, beside the sign-off of
+   section 6: the kernel's out-of-memory killer stopped the detailed route
+   10% into its first pass at 28 GB, while the sign-off command ran.
+2. The same at ``ROUTE_THREADS=6``, alone with the sign-off's own checks:
+   stopped by hand 10% into the first pass (5 min 53 s for those 10%), to
+   start again at 10 threads.
+3. The same at ``ROUTE_THREADS=10``: the detailed route, which sweeps the
+   whole die in its first pass though few nets lack wires, reached 60%
+   with 4,161 violations after 19 minutes (33.2 GB), when it stopped with
+   ``[ERROR DRT-1231] Pin u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI does not
+   have access point``, on a scan chain net that the repair had not
+   touched. The retry path after DRT-1231 ran for the first time and
+   stopped at once with ``invalid command name "NULL"``: it stripped the
+   backslashes from the name that the router printed, but the database's
+   names keep them. Looked up on ``6_route.odb``, the name as printed
+   finds the cell and the stripped one does not. Fixed at ``239038a``,
+   which takes every pin named, by the database's own name.
+4. ``ECO_MODES=func``, ``ROUTE_THREADS=10``, at ``239038a``: started at
+   15:54, so that one round ends within this work; the shift round waits.
