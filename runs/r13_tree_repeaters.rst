@@ -289,4 +289,11 @@ routes; only the extraction after the reroute measures the round.
    finds the cell and the stripped one does not. Fixed at ``239038a``,
    which takes every pin named, by the database's own name.
 4. ``ECO_MODES=func``, ``ROUTE_THREADS=10``, at ``239038a``: started at
-   15:54, so that one round ends within this work; the shift round waits.
+   15:54, func only, so that one round could end within this work; the
+   shift round waits. The repair gave the figures above, and the round
+   added 160 cells and took the wires off 594 nets. The detailed route
+   met DRT-1231 on the same pin 22 minutes into its first pass, and the
+   retry path ran: ``route attempt 1: u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI
+   has no access point; _001460_ routed again`` (``reports/eco_func.txt``),
+   then the global route of the nets without wires and a second detailed
+   route from 16:37.
