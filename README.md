@@ -29,7 +29,7 @@ configuration. The verdict is **SIGNOFF FAIL**: 24 groups pass (drc, lvs,
 routing, grid, macros, placement, structure, equiv, gatesim, rtl, bench,
 coverage, mutants, power, ir, sdc, constrained, exceptions, corners,
 parasitics, goals among them); slack, clocks and electrical fail on the
-misses listed in `signoff/pending`, and crossings failed on the entry for
+misses now listed in `signoff/pending`, and crossings failed on the entry for
 the lclk and pclk scan outputs, which named run 10's chain ends (renewed at
 152ec33; `signoff run --only crossings` on run 13 then passed). Of the own
 checks that `make signoff` runs next, utilization, SLVT share, scan shift,
@@ -38,10 +38,13 @@ on cclk skew at every corner, cclk insertion at the slow corner and tclk in
 shift and capture, so `make signoff` ends in failure. The hand-off views of
 run 13 were built and their checks passed in the same make.
 
-An ECO round that repairs on the extracted wires (commit 52b1650,
-`runs/r13_tree_repeaters.rst` sections 4 and 8) was running on a copy of
-run 13 at the end of this work and has no sign-off yet. Release 1.0 is
-still commit e020f0b, run 10 (Release section below). The RTL of run 13 is
+An ECO round that repairs on the extracted wires (commits 52b1650 and
+239038a, `runs/r13_tree_repeaters.rst` sections 4 and 8) ran on a copy of
+run 13 and was stopped in its detailed route; it has no sign-off. With the
+renewed crossing entry and the pending rows of a4e2867 and later, every
+item that failed in run 13's sign-off has a pending row, so its verdict
+would read OPEN rather than FAIL; that was reasoned from the report, not
+run. Release 1.0 is still commit e020f0b, run 10 (Release section below). The RTL of run 13 is
 commit b1dfa6a (specification section 1). The runs are recorded in
 `runs/`, run 13 in `runs/r13_tree_repeaters.rst`.
 
@@ -127,13 +130,17 @@ cclk tree and RAM hanging in up to four passes, and is the run signed off
 above. Its routed setup misses are those that repair on global routes did
 not see (-0.007 ps there, -80.5 ps extracted).
 
-Run 13's ECO round (`make eco FLOW=build/flow13e 'ECO_MODES=func shift'`,
-record sections 4 and 8) reads the extracted wires: in func, before its
-reroute, it took setup from -80.5 to +0.1 ps by resizing 92 cells after
-adding 122 slew buffers, and func hold from -6.3 to +5.0 ps with 38 hold
-cells. Its reroute, its shift round and its sign-off had not ended at the
-end of this work; `make signoff FLOW=build/flow13e 'ECO_MODES=func shift'`
-continues from the stages it finds done.
+Run 13's ECO round (`make eco FLOW=build/flow13e ECO_MODES=func`, record
+sections 4 and 8) reads the extracted wires: before its reroute, it took
+setup from -80.5 to +0.1 ps by resizing 92 cells after adding 122 slew
+buffers, and func hold from -6.3 to +5.0 ps with 38 hold cells. Its
+detailed route met DRT-1231 on a scan net that the repair had not touched;
+the retry path then ran for the first time (after a fix of its name lookup
+at 239038a) and routed that net again. The second detailed route carried
+thousands of violations through its first pass (6,664 at 30%), so the
+round costs nearly a full route, and it was stopped unfinished at the end
+of this work: the round has no figures after its reroute and no sign-off,
+and its shift mode has not run.
 
 Open (`signoff/pending`): setup at SS on long signal wires in the miss
 table; hold in func on the intake queue RAM's write data and in shift on
@@ -142,8 +149,7 @@ before the cclk capture; `ltx_` output hold in shift; clock slew at 13 leaf
 pins; signal slew at 83 pins, the worst on the scan enable pins of clock
 gate copies; one capacitance miss; cclk skew (the RAM clock pins against
 the registers) and insertion at SS, and tclk in shift; the ECO round's
-retry after DRT-1231, which has not been needed so far, so that path has
-not run; CI time (31 min 21 s against an aim of about 20); `make signoff`
+shift mode, not run; CI time (31 min 21 s against an aim of about 20); `make signoff`
 from a clean checkout, not run. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
