@@ -296,4 +296,13 @@ routes; only the extraction after the reroute measures the round.
    retry path ran: ``route attempt 1: u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI
    has no access point; _001460_ routed again`` (``reports/eco_func.txt``),
    then the global route of the nets without wires and a second detailed
-   route from 16:37.
+   route from 16:37. That route carried the first one's violations into
+   its first pass and grew them to 9,548 at 70% after 28 minutes (34.0
+   GB), so the round costs nearly a full route. It was stopped there at
+   17:16 to end this work: the round has no figures after its reroute and
+   no sign-off, and ``build/flow13e`` has no ``eco.hash``, so ``make eco``
+   runs it again from the routed database.
+
+Why a round that changes 594 nets leaves thousands of violations in the
+first pass of the detailed route was not read. The next round should be
+judged on that count before its time is spent.
