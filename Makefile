@@ -121,8 +121,9 @@ route: grepair
 GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [concat $$vts $$repair_vts] {string cat $$platform/gds/asap7sc7p5t_28_$${vt}_220121a.gds}] ,]')
 
 # ECO_MODES lists the modes of ECO rounds on the routed database, for
-# example func. Each round repairs on the extracted wires and reroutes in
-# detail, which took most of an hour and about 25 GB at this size. By
+# example "func shift". Each round repairs on the extracted wires; the
+# round of the last mode routes every round's changes in detail, which
+# needs about 34 GB at this size and a first pass of about 40 minutes. By
 # default the routed database passes through unchanged, as in release 1.0.
 # The list is part of the stage's hash, so a change of it runs the stage
 # again.
@@ -133,7 +134,8 @@ eco: route
 	  if [ -z "$(strip $(ECO_MODES))" ]; then cp $(FLOW)/6_route.odb $(FLOW)/6_eco.odb; fi && \
 	  for mode in $(ECO_MODES); do \
 	    input=$$( [ $$mode = $(firstword $(ECO_MODES)) ] && echo 6_route || echo 6_eco ); \
-	    FLOW_MODE=$$mode FLOW_ECO_IN=$$input FLOW_LOG=$(FLOW)/eco_$$mode.log \
+	    route=$$( [ $$mode = $(lastword $(ECO_MODES)) ] && echo 1 || echo 0 ); \
+	    FLOW_MODE=$$mode FLOW_ECO_IN=$$input FLOW_ECO_ROUTE=$$route FLOW_LOG=$(FLOW)/eco_$$mode.log \
 	      $(ROUTE_OR) flow/eco.tcl > $(FLOW)/eco_$$mode.log 2>&1 || exit 1; \
 	    cat $(FLOW)/reports/eco_$$mode.txt; \
 	  done,Placement|Global route|Clock trees|Routing)

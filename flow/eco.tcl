@@ -15,6 +15,13 @@ source [file join [file dirname [info script]] parasitics.tcl]
 # that the round starts from (6_route by default); the round writes 6_eco.
 set mode  [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set input [expr {[info exists ::env(FLOW_ECO_IN)] ? $::env(FLOW_ECO_IN) : "6_route"}]
+# FLOW_ECO_ROUTE=0 leaves the detailed route to a later mode's round: the
+# changed nets are written without wires and with their new guides, and
+# the round of the last mode routes every change of the rounds at once.
+# A detailed route on this routed database takes about 40 minutes for its
+# first pass however few nets changed, since the router checks every part
+# of the die.
+set route [expr {[info exists ::env(FLOW_ECO_ROUTE)] ? $::env(FLOW_ECO_ROUTE) : 1}]
 set ::clock_tree_built 1
 load_checkpoint $input $mode
 set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
@@ -48,13 +55,18 @@ proc slack_line {label} {
 # SPEF read when newer) for the slow and fast corners. A net that the
 # repair changes is timed on its global route from then on, and the global
 # router must be set up for that before the first change (without it the
-# resizer stopped with signal 11 on run 10's routed database). Rebuffering
-# builds its trees from global routes, which a routed database does not
-# hold for every net (RSZ-0074 on run 10's), so setup is repaired only by
-# sizing and threshold-voltage swaps, which keep every wire's ends.
+# resizer stopped with signal 11 on run 10's routed database). It starts in
+# incremental mode from the guides that the routed database keeps, so that
+# only the nets that the repair changes get new guides. A full global route
+# here gave every net new guides, and the detailed route after run 13's
+# round then worked through the whole die: 9,548 violations at 70% of its
+# first pass, like a route from scratch. Rebuffering builds its trees from
+# global routes, which a routed database does not hold for every net
+# (RSZ-0074 on run 10's), so setup is repaired only by sizing and
+# threshold-voltage swaps, which keep every wire's ends.
 set report [open $reports/eco_$mode.txt w]
 set held {test_mode tclk}
-global_route -congestion_iterations $groute_overflow_iterations -allow_congestion
+global_route -start_incremental
 routed_parasitics $build_dir/$input.odb $build_dir/$input.spef {slow fast}
 puts $report [slack_line "$mode, before repair:"]
 
@@ -68,6 +80,67 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
     string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }]]
+}
+
+# Clock slew at the register clock pins. Sign-off bounds it at 60 ps at TT;
+# the round times SS and FF only, and on run 13's routed tree the worst
+# pins read 70.7 ps at TT and 90.0 ps at SS (u_miss.gen_entry[15].handle
+# registers, behind one ICGx4), so SS is bounded here at 70 ps. A clock
+# gate (the clock controllers' own aside) whose register pins exceed it
+# takes the smallest larger gate of its threshold voltage that brings them
+# under it, or the largest when none does. Repair itself leaves clock nets
+# alone.
+# The property is in the libraries' time unit, ps.
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc net_sink_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [clock_pin_slew $pin])}]
+  }
+  return $worst
+}
+if {$mode eq "func"} {
+  set clock_slew_bound 70.0
+  set gates [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [clock_pin_slew $pin] <= $clock_slew_bound} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]
+          && ![string match {u_?clk_occ.*} [$driver getName]]} {
+        set snet [get_nets -of_objects $pin]
+        set cell [get_cells -of_objects [get_pins -of_objects $snet -filter "direction==output"]]
+        dict set gates [$driver getName] [list $driver $snet $cell]
+      }
+    }
+  }
+  dict for {name entry} $gates {
+    lassign $entry gate net cell
+    set from [[$gate getMaster] getName]
+    set before_slew [net_sink_slew $net]
+    regexp {_ASAP7_75t_(\w+)$} $from -> flavor
+    set chosen $from
+    foreach size {x5 x5p33DC x6p67DC x8DC} {
+      set master ICG${size}_ASAP7_75t_$flavor
+      if {![replace_cell $cell $master]} {
+        error "clock slew: $name cannot take $master"
+      }
+      set chosen $master
+      if {[net_sink_slew $net] <= $clock_slew_bound} {
+        break
+      }
+    }
+    puts $report [format "clock slew: %s %s -> %s, register pins %.1f -> %.1f ps at SS" \
+      $name $from $chosen $before_slew [net_sink_slew $net]]
+  }
+  puts $report "clock slew: [dict size $gates] clock gates resized"
+  flush $report
 }
 
 # Repair skips nets that case analysis holds constant, such as those of
@@ -140,8 +213,15 @@ dict for {name net} $touched {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts $report "cells added $added, nets rerouted [dict size $touched]"
-if {[dict size $touched] == 0} {
+# Nets that an earlier round left without wires are routed with these.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
+  }
+}
+puts $report "cells added $added, nets changed [dict size $touched], nets without wires $unrouted"
+if {$unrouted == 0} {
   # Nothing changed: the routed database passes through.
   if {$input ne "6_eco"} {
     file copy -force $build_dir/$input.odb $build_dir/6_eco.odb
@@ -150,13 +230,47 @@ if {[dict size $touched] == 0} {
   exit
 }
 global_connect
-# The global router routes only the nets without wires.
-global_route -congestion_iterations $groute_overflow_iterations -allow_congestion
+# The global router routes again only the nets that the repair changed; the
+# detailed router keeps every net that still has its wires and routes the
+# rest.
+global_route -end_incremental -allow_congestion
+if {!$route} {
+  save_checkpoint 6_eco
+  puts $report "$mode: detailed route left to the next round"
+  close $report
+  exit
+}
+# The routed database keeps every net's guides, and the detailed router
+# assigns tracks along all of them and adds those wires to every net,
+# beside the wires that a kept net already has. With all guides in place,
+# run 13's round gave 1,134 violations at 20% of the first pass, slower
+# than a route from scratch. Nets that keep their wires lose their guides
+# here, so that the router works only on the nets that lost theirs.
+set guided 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getGuides]]} {
+      incr guided
+    } elseif {[$net getTermCount] > 1} {
+      error "net [$net getName] lost its wires and has no guides"
+    }
+  } elseif {[llength [$net getGuides]]} {
+    $net clearGuides
+    incr unguided
+  }
+}
+puts $report "nets routed again, with guides: $guided; nets that keep their wires, guides cleared: $unguided"
+flush $report
 # A pin beside a new cell can lose its access point on an old net's wires
 # (DRT-1231, run 9 on a scan enable pin); that net then loses its wires too
 # and the route runs again, up to eco_route_attempts times.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
+                 -droute_end_iter $route_end_iteration -verbose 1} message]} {
     break
   }
   # The error carries only its code; the pin is named in the log, which
@@ -172,6 +286,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $eco_route_attempts || ![llength $pins]} {
     error $message
   }
+  set again [dict create]
   # The router prints the database's names, whose brackets inside a name
   # keep their backslashes (run 13's first round: u_bank_1.pin\[792\]...).
   foreach pin $pins {
@@ -186,12 +301,27 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set net [$iterm getNet]
     puts $report "route attempt $attempt: $pin has no access point; [$net getName] routed again"
+    dict set again [$net getName] $net
+  }
+  # Such a net lost its guides with its wires kept. The global router routes
+  # it again once it is marked changed, which a pin taken off and put back
+  # on does.
+  global_route -start_incremental
+  dict for {name net} $again {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  dict for {name net} $again {
+    if {![llength [$net getGuides]]} {
+      error "route attempt $attempt: $name has no guides after the global route"
+    }
   }
   flush $report
-  global_route -congestion_iterations $groute_overflow_iterations -allow_congestion
 }
 check_antennas -report_file $reports/eco_antenna.rpt
 
