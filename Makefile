@@ -130,7 +130,7 @@ GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [con
 ECO_MODES ?=
 
 eco: route
-	$(call stage,eco,$(FLOW)/route.hash flow/eco.tcl flow/parasitics.tcl $(COMMON) <(echo ECO_MODES=$(ECO_MODES)),\
+	$(call stage,eco,$(FLOW)/route.hash flow/eco.tcl flow/extract.tcl flow/parasitics.tcl $(COMMON) <(echo ECO_MODES=$(ECO_MODES)),\
 	  if [ -z "$(strip $(ECO_MODES))" ]; then cp $(FLOW)/6_route.odb $(FLOW)/6_eco.odb; fi && \
 	  for mode in $(ECO_MODES); do \
 	    input=$$( [ $$mode = $(firstword $(ECO_MODES)) ] && echo 6_route || echo 6_eco ); \

@@ -38,6 +38,24 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
+# Extraction orders every net's wires again in the database that it reads
+# (flow/extract.tcl), and a detailed route in the same session then met
+# 1.24 million violations. The round's databases are extracted by
+# extract.tcl in a process of its own, and the timer reads its SPEF.
+# (routed_parasitics of parasitics.tcl extracts in the session; the stages
+# before this one, which route nothing after it, keep it unchanged.)
+set ::eco_dir [file dirname [file normalize [info script]]]
+proc eco_parasitics {odb spef} {
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $odb]} {
+    set ::env(EXTRACT_ODB) [file normalize $odb]
+    set ::env(EXTRACT_SPEF) [file normalize $spef.tmp]
+    exec openroad -no_init -exit -threads $::threads \
+      [file join $::eco_dir extract.tcl] >@ stdout 2>@ stderr
+    file rename -force $spef.tmp $spef
+  }
+  routed_parasitics $odb $spef {slow fast}
+}
+
 proc slack_line {label} {
   set line $label
   foreach corner {slow fast} {
@@ -67,7 +85,7 @@ proc slack_line {label} {
 set report [open $reports/eco_$mode.txt w]
 set held {test_mode tclk}
 global_route -start_incremental
-routed_parasitics $build_dir/$input.odb $build_dir/$input.spef {slow fast}
+eco_parasitics $build_dir/$input.odb $build_dir/$input.spef
 puts $report [slack_line "$mode, before repair:"]
 
 # Cells and their connections before the repair
@@ -326,6 +344,6 @@ for {set attempt 1} {1} {incr attempt} {
 check_antennas -report_file $reports/eco_antenna.rpt
 
 save_checkpoint 6_eco
-routed_parasitics $build_dir/6_eco.odb $build_dir/6_eco.spef {slow fast}
+eco_parasitics $build_dir/6_eco.odb $build_dir/6_eco.spef
 puts $report [slack_line "$mode, after repair:"]
 close $report
