@@ -230,6 +230,22 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+# The cells that this round added, moved or resized, for the routing round
+# (below). The first round of a run starts the list.
+if {$input eq "6_route"} {
+  foreach file [glob -nocomplain $build_dir/eco_cells_*.txt] {
+    file delete $file
+  }
+}
+set handle [open $build_dir/eco_cells_$mode.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    puts $handle $name
+  }
+}
+close $handle
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 # Nets that an earlier round left without wires are routed with these.
 set unrouted 0
@@ -264,6 +280,69 @@ if {!$route} {
 # run 13's round gave 1,134 violations at 20% of the first pass, slower
 # than a route from scratch. Nets that keep their wires lose their guides
 # here, so that the router works only on the nets that lost theirs.
+# A pin beside a new or moved cell can lose its access point on an old
+# net's wires: run 13's rounds stopped each time, about 55% into the first
+# pass, with DRT-1231 on u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI, whose net the
+# repair had not touched. Nets on the cells within a row and about 20 sites
+# of a cell that any round added, moved or resized lose their wires as well
+# and keep their guides, so that the router connects them to the new pin
+# access; clock nets and nets of 30 pins or more keep their wires.
+set changed_boxes [dict create]
+foreach file [glob -nocomplain $build_dir/eco_cells_*.txt] {
+  set handle [open $file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  close $handle
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(20 * 0.054 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+set neighbour_nets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set near 0
+  foreach row [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
+    if {![dict exists $changed_boxes $row]} {
+      continue
+    }
+    foreach span [dict get $changed_boxes $row] {
+      lassign $span low high
+      if {[$box xMax] >= $low - $reach_x && [$box xMin] <= $high + $reach_x} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || [$net getTermCount] >= 30 || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]]} {
+      dict set neighbour_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $neighbour_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts $report "nets beside added, moved or resized cells, routed again: [dict size $neighbour_nets]"
+
+# Guides are kept aside for the retry below before they are cleared.
+set saved_guides [dict create]
 set guided 0
 set unguided 0
 foreach net [$block getNets] {
@@ -277,6 +356,9 @@ foreach net [$block getNets] {
       error "net [$net getName] lost its wires and has no guides"
     }
   } elseif {[llength [$net getGuides]]} {
+    dict set saved_guides [$net getName] [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }]
     $net clearGuides
     incr unguided
   }
@@ -321,22 +403,20 @@ for {set attempt 1} {1} {incr attempt} {
     puts $report "route attempt $attempt: $pin has no access point; [$net getName] routed again"
     dict set again [$net getName] $net
   }
-  # Such a net lost its guides with its wires kept. The global router routes
-  # it again once it is marked changed, which a pin taken off and put back
-  # on does.
-  global_route -start_incremental
+  # Such a net lost its guides with its wires kept; it gets them back from
+  # the routed database's copy.
   dict for {name net} $again {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion
-  dict for {name net} $again {
     if {![llength [$net getGuides]]} {
-      error "route attempt $attempt: $name has no guides after the global route"
+      if {![dict exists $saved_guides $name]} {
+        error "route attempt $attempt: $name has no guides"
+      }
+      foreach guide [dict get $saved_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
     }
   }
   flush $report

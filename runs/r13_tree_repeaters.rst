@@ -306,3 +306,76 @@ routes; only the extraction after the reroute measures the round.
 Why a round that changes 594 nets leaves thousands of violations in the
 first pass of the detailed route was not read. The next round should be
 judged on that count before its time is spent.
+
+9. ECO rounds with one detailed route
+=====================================
+
+Four causes were read in the rounds after section 8, each on
+``build/flow13e`` (run 13's routed database, 10 threads), and each fixed
+in ``flow/eco.tcl`` or ``flow/parasitics.tcl`` before the next round.
+
+1. **A full global route at the start.** The round ran ``global_route``
+   over every net before the repair, so every net had new guides. It now
+   starts the global router in incremental mode from the guides that the
+   routed database keeps (``global_route -start_incremental``) and ends it
+   after the wires of the changed nets are taken off
+   (``-end_incremental``): the report line ``nets routed again, with
+   guides`` then counted the 594 changed nets only. The first pass of
+   the detailed route still had 1,134 violations at 20% (the round of
+   section 8: 1,263), so this was not the cause of the violations.
+2. **Every net's guides in the detailed route.** The routed database
+   keeps the guides of all 77,661 routed nets (1,003,819 guides, read on
+   ``6_route.odb``). The router assigns tracks along every guide and adds
+   those wires to every net (track assignment: 440,201 vertical and
+   352,333 horizontal wires, as for a route from scratch), beside the
+   wires that a kept net already has. Nets that keep their wires now lose
+   their guides before the detailed route: track assignment then took
+   6,662 and 5,475 wires of the changed nets in 10 s. The first pass
+   still read 1,435 violations at 20% and took 4 min 2 s for its first
+   10%, as before: the router checks every part of the die in its first
+   pass however few nets it routes, so a round's detailed route costs a
+   first pass of about 40 minutes at this size.
+3. **One detailed route for each mode.** A shift round after a func round
+   would pay that first pass twice. ``FLOW_ECO_ROUTE=0`` (set by ``make
+   eco`` for every mode but the last of ``ECO_MODES``) writes the changed
+   nets without wires and with their new guides, and the last mode's round
+   routes every round's changes at once.
+4. **Extraction in the routing session.** The first round with one route
+   (func, then shift) reached 1,241,574 violations at 20% of the first
+   pass and 1,738,667 at 30%, when it was stopped. The func round's
+   database, routed alone without a repair (a scratch script of the same
+   steps), read 1,712 at 20%, so the shift session caused them: its input
+   had no SPEF yet, so ``routed_parasitics`` extracted it in the session,
+   and extraction orders every net's wires again in the database that it
+   reads. On ``6_route.odb`` all 77,661 routed nets changed their encoding
+   by one ``extract_parasitics`` (``_000000_``: 43 wire items before, 8
+   after). The ECO round now extracts its databases in a process of its
+   own (``flow/extract.tcl``, called by ``eco.tcl``); on ``6_route.odb``
+   the session's wires then stayed unchanged (0 nets changed) and the
+   SPEF had the same size, 173,320,275 bytes. The first version of this
+   fix (abf0358) changed ``flow/parasitics.tcl``, which the stages from
+   global placement on hash, so ``make eco`` ran global placement again
+   (it gave the same ``4_global.odb``) and was stopped in placement; the
+   fix moved into ``eco.tcl`` (60e2bf3) and the stages' records were put
+   back from run 13's folder.
+
+The func round of these attempts also sizes clock gates for clock slew
+(commit 846348e): gates whose register pins exceed 70 ps at SS take the
+smallest larger gate that brings them under it. Its report:
+
+==============================================  ====================  ================
+Clock gate                                      Gate                  Pins at SS (ps)
+==============================================  ====================  ================
+``u_miss.gen_entry[15].u_gate.u_cell``          ICGx4 -> ICGx6p67DC   90.0 -> 65.9
+``u_miss.gen_entry[27].u_gate.u_cell``          ICGx4 -> ICGx5p33DC   81.9 -> 65.3
+``u_miss.gen_entry[7].u_gate.u_cell_clone2``    ICGx4 -> ICGx5        80.6 -> 68.0
+``u_miss.gen_entry[14].u_gate.u_cell``          ICGx4 -> ICGx5        76.5 -> 65.8
+``u_miss.gen_entry[11].u_gate.u_cell``          ICGx4 -> ICGx5        75.6 -> 64.7
+``u_miss.gen_entry[16].u_gate.u_cell_clone4``   ICGx4 -> ICGx5        73.5 -> 61.9
+``u_miss.gen_entry[1].u_gate.u_cell``           ICGx4 -> ICGx5        72.5 -> 61.3
+``u_miss.gen_entry[12].u_gate.u_cell``          ICGx4 -> ICGx5        70.2 -> 59.5
+==============================================  ====================  ================
+
+The shift round's hold repair before the reroute: -29.5 ps at SS and
+-48.1 ps at FF before, +15.6 and +5.1 ps after, with 80 delay cells
+(``reports/eco_shift.txt``).
