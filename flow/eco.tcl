@@ -230,22 +230,6 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-# The cells that this round added, moved or resized, for the routing round
-# (below). The first round of a run starts the list.
-if {$input eq "6_route"} {
-  foreach file [glob -nocomplain $build_dir/eco_cells_*.txt] {
-    file delete $file
-  }
-}
-set handle [open $build_dir/eco_cells_$mode.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    puts $handle $name
-  }
-}
-close $handle
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 # Nets that an earlier round left without wires are routed with these.
 set unrouted 0
@@ -280,67 +264,6 @@ if {!$route} {
 # run 13's round gave 1,134 violations at 20% of the first pass, slower
 # than a route from scratch. Nets that keep their wires lose their guides
 # here, so that the router works only on the nets that lost theirs.
-# A pin beside a new or moved cell can lose its access point on an old
-# net's wires: run 13's rounds stopped each time, about 55% into the first
-# pass, with DRT-1231 on u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI, whose net the
-# repair had not touched. Nets on the cells within a row and about 20 sites
-# of a cell that any round added, moved or resized lose their wires as well
-# and keep their guides, so that the router connects them to the new pin
-# access; clock nets and nets of 30 pins or more keep their wires.
-set changed_boxes [dict create]
-foreach file [glob -nocomplain $build_dir/eco_cells_*.txt] {
-  set handle [open $file]
-  foreach name [split [string trim [read $handle]] \n] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      set box [$inst getBBox]
-      dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-  close $handle
-}
-set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {round(20 * 0.054 * $dbu)}]
-set row_height [expr {round(0.27 * $dbu)}]
-set neighbour_nets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set y [$box yMin]
-  set near 0
-  foreach row [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
-    if {![dict exists $changed_boxes $row]} {
-      continue
-    }
-    foreach span [dict get $changed_boxes $row] {
-      lassign $span low high
-      if {[$box xMax] >= $low - $reach_x && [$box xMin] <= $high + $reach_x} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-        || [$net getTermCount] >= 30 || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getGuides]]} {
-      dict set neighbour_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $neighbour_nets {
-  odb::dbWire_destroy [$net getWire]
-}
-puts $report "nets beside added, moved or resized cells, routed again: [dict size $neighbour_nets]"
-
 # Guides are kept aside for the retry below before they are cleared.
 set saved_guides [dict create]
 set guided 0
@@ -365,9 +288,14 @@ foreach net [$block getNets] {
 }
 puts $report "nets routed again, with guides: $guided; nets that keep their wires, guides cleared: $unguided"
 flush $report
-# A pin beside a new cell can lose its access point on an old net's wires
-# (DRT-1231, run 9 on a scan enable pin); that net then loses its wires too
-# and the route runs again, up to eco_route_attempts times.
+# The router can find no access point on a pin of an old net (DRT-1231:
+# run 9 on a scan enable pin; every round on run 13 on
+# u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI, with no changed cell within 2 um).
+# That net then loses its wires too, gets back its guides and the route
+# runs again, up to eco_route_attempts times. Taking off the wires of every
+# net beside a changed cell beforehand (4,767 nets on run 13) did not
+# prevent it and raised the first pass's violations from 1,760 to 7,273
+# at 20%.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
                  -droute_end_iter $route_end_iteration -verbose 1} message]} {

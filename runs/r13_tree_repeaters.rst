@@ -379,3 +379,52 @@ Clock gate                                      Gate                  Pins at SS
 The shift round's hold repair before the reroute: -29.5 ps at SS and
 -48.1 ps at FF before, +15.6 and +5.1 ps after, with 80 delay cells
 (``reports/eco_shift.txt``).
+
+With these fixes (commits 846348e to bcaf8af) two more rounds ran, both
+``'ECO_MODES=func shift'`` at ``ROUTE_THREADS=10``:
+
+5. **At 60e2bf3** (child-process extraction, no neighbour nets): the
+   repair gave the figures above; the detailed route of the 756 nets
+   without wires read 1,760 violations at 20% of its first pass, as the
+   func round's database alone did, and stopped about 55% into that pass
+   with DRT-1231 on ``u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI`` once more. Its
+   retry then stopped with ``route attempt 1: _001460_ has no guides
+   after the global route``: with its guides cleared, the net was not
+   taken again by the incremental global router for a pin taken off and
+   put back.
+6. **At bcaf8af** (nets beside changed cells routed again, guides kept
+   aside for the retry): 4,767 nets on cells within a row and 20 sites of
+   the cells that the two rounds added, moved or resized lost their
+   wires, so the route
+   took 5,523 nets (129,478 guides; track assignment 54,665 and 43,795
+   wires). Its first pass read 7,273 violations at 20%, 18,704 at 50% and
+   23,201 at 60% (31 min), more than a route from scratch (4,819 at 20%
+   and 11,792 at 50%, section 5), since the nets are routed around the
+   kept wires. DRT-1231 came on the same pin at the same point. The
+   retry now ran: ``route attempt 1: u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI
+   has no access point; _001460_ routed again`` with the net's guides put
+   back, and a second detailed route started. It was stopped at 22:23,
+   in that route's pin access, since with 23,201 violations carried into
+   it the round could not end and be signed off within this work.
+
+The pin of DRT-1231 sits at (11.394, 114.480) um, in the west end of the
+bank field; no cell within 2 um of it and one row of it was added, moved
+or resized by any round (read on the func round's database), and its net
+``_001460_`` (4 pins, a scan path) kept its wires. The error is therefore
+not caused by a change beside the pin. It comes in the first pass of every
+detailed route on the routed database, while the full route of section 5
+did not meet it. Why the router finds no access point there was not
+read.
+
+State after these rounds: the ECO round repairs setup, hold in func and
+shift, slew, capacitance and clock slew before its reroute (figures in
+the tables above), but no round has yet ended its detailed route, so the
+round has no figures on extracted wires and no sign-off; run 13's
+sign-off of section 6 is the latest. The neighbour nets were taken out of
+the round again, since they raised the first pass's violations fourfold
+and did not prevent DRT-1231; the retry with the net's guides put back
+stays. A round therefore costs two first passes (about 40 minutes each)
+while DRT-1231 comes, and the second carries the first one's violations;
+whether it then converges has not been seen. The next round should be
+judged on the first pass's violation count at 20% (1,760 without the
+neighbour nets).
