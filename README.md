@@ -38,9 +38,9 @@ on cclk skew at every corner, cclk insertion at the slow corner and tclk in
 shift and capture, so `make signoff` ends in failure. The hand-off views of
 run 13 were built and their checks passed in the same make.
 
-An ECO round that repairs on the extracted wires (commits 52b1650 and
-239038a, `runs/r13_tree_repeaters.rst` sections 4 and 8) ran on a copy of
-run 13 and was stopped in its detailed route; it has no sign-off. With the
+An ECO round that repairs on the extracted wires (`flow/eco.tcl`,
+`runs/r13_tree_repeaters.rst` sections 4, 8 and 9) ran on a copy of run 13
+and was stopped in its detailed route each time; it has no sign-off. With the
 renewed crossing entry and the pending rows of a4e2867 and later, every
 item that failed in run 13's sign-off has a pending row, so its verdict
 would read OPEN rather than FAIL; that was reasoned from the report, not
@@ -93,7 +93,7 @@ that it ran; run 10's are in brackets where they help.
 | Clock-controller simulations | two full-width pulses | pass, both controllers | run 13, `make occ` |
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps | run 13, `make handoff_checks` in `make signoff`, 52b1650 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
-| CI time | about 20 minutes | 31 min 21 s on the CI machine | 90bdfbe |
+| CI time | about 20 minutes | 23 min 14 s (1,394 s) on the CI machine (90bdfbe: 31 min 21 s) | fc2a909 |
 | `make signoff` wall time | (recorded) | about 85 min from the routed database (fill and GDS 1 min, sign-off command 52 min, own checks and views 33 min), beside an ECO round | run 13, 52b1650 |
 
 `runs/signoff.csv` holds run 13's figures, recorded by its `make signoff`.
@@ -130,17 +130,22 @@ cclk tree and RAM hanging in up to four passes, and is the run signed off
 above. Its routed setup misses are those that repair on global routes did
 not see (-0.007 ps there, -80.5 ps extracted).
 
-Run 13's ECO round (`make eco FLOW=build/flow13e ECO_MODES=func`, record
-sections 4 and 8) reads the extracted wires: before its reroute, it took
-setup from -80.5 to +0.1 ps by resizing 92 cells after adding 122 slew
-buffers, and func hold from -6.3 to +5.0 ps with 38 hold cells. Its
-detailed route met DRT-1231 on a scan net that the repair had not touched;
-the retry path then ran for the first time (after a fix of its name lookup
-at 239038a) and routed that net again. The second detailed route carried
-thousands of violations through its first pass (6,664 at 30%), so the
-round costs nearly a full route, and it was stopped unfinished at the end
-of this work: the round has no figures after its reroute and no sign-off,
-and its shift mode has not run.
+Run 13's ECO round (`make eco FLOW=build/flow13e 'ECO_MODES=func shift'`,
+record sections 4, 8 and 9) reads the extracted wires. Before its reroute
+it takes func setup from -80.5 to +0.1 ps (122 slew buffers, 92 cells
+resized), func hold from -6.3 to +5.0 ps (38 delay cells), shift hold from
+-48.1 to +5.1 ps at FF (80 delay cells) and the clock pins of 8 clock
+gates from up to 90.0 to at most 68.0 ps at SS (sized up). Four causes of
+its slow, violation-laden reroute were found and fixed (846348e to
+1280b0c): a full global route at its start, every net's guides in the
+detailed route, a detailed route for each mode, and extraction inside the
+routing session, which rewrote every net's wires (1.24 million violations
+20% into the first pass; 1,760 once extraction runs in a process of its
+own). Its one detailed route for both modes still meets DRT-1231 on an
+unchanged scan pin about 55% into the first pass; the retry then puts that
+net's guides back and routes again, and that second route was stopped in
+its pin access at the end of this work. The round has no figures after its
+reroute and no sign-off.
 
 Open (`signoff/pending`): setup at SS on long signal wires in the miss
 table; hold in func on the intake queue RAM's write data and in shift on
@@ -149,7 +154,7 @@ before the cclk capture; `ltx_` output hold in shift; clock slew at 13 leaf
 pins; signal slew at 83 pins, the worst on the scan enable pins of clock
 gate copies; one capacitance miss; cclk skew (the RAM clock pins against
 the registers) and insertion at SS, and tclk in shift; the ECO round's
-shift mode, not run; CI time (31 min 21 s against an aim of about 20); `make signoff`
+detailed route, not ended (DRT-1231 on an unchanged scan pin); CI time (23 min 14 s against an aim of about 20); `make signoff`
 from a clean checkout, not run. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
