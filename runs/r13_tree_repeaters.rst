@@ -411,10 +411,15 @@ The pin of DRT-1231 sits at (11.394, 114.480) um, in the west end of the
 bank field; no cell within 2 um of it and one row of it was added, moved
 or resized by any round (read on the func round's database), and its net
 ``_001460_`` (4 pins, a scan path) kept its wires. The error is therefore
-not caused by a change beside the pin. It comes in the first pass of every
-detailed route on the routed database, while the full route of section 5
-did not meet it. Why the router finds no access point there was not
-read.
+not caused by a change beside the pin. A scratch detailed route of run
+13's routed database with no repair at all (one net, ``_000000_``, taken
+off its wires; every other net's guides cleared; 10 threads) met it too,
+on the same pin, after 50% of its first pass, which had read 56
+violations at 20% and 116 at 50%. So DRT-1231 comes with any detailed
+route on this routed database, while the full route of section 5 did not
+meet it, and the kept wires alone give about a hundred violations in a
+first pass; the repair's changes give the rest (1,760 at 20%). Why the
+router finds no access point on that pin was not read.
 
 State after these rounds: the ECO round repairs setup, hold in func and
 shift, slew, capacitance and clock slew before its reroute (figures in
