@@ -290,7 +290,8 @@ puts $report "nets routed again, with guides: $guided; nets that keep their wire
 flush $report
 # The router can find no access point on a pin of an old net (DRT-1231:
 # run 9 on a scan enable pin; every round on run 13 on
-# u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI, with no changed cell within 2 um).
+# u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI, with no changed cell within 2 um,
+# and a detailed route of run 13's unchanged routed database met it too).
 # That net then loses its wires too, gets back its guides and the route
 # runs again, up to eco_route_attempts times. Taking off the wires of every
 # net beside a changed cell beforehand (4,767 nets on run 13) did not

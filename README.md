@@ -142,7 +142,8 @@ detailed route, a detailed route for each mode, and extraction inside the
 routing session, which rewrote every net's wires (1.24 million violations
 20% into the first pass; 1,760 once extraction runs in a process of its
 own). Its one detailed route for both modes still meets DRT-1231 on an
-unchanged scan pin about 55% into the first pass; the retry then puts that
+unchanged scan pin about 55% into the first pass, as a detailed route of
+the unchanged routed database does too; the retry then puts that
 net's guides back and routes again, and that second route was stopped in
 its pin access at the end of this work. The round has no figures after its
 reroute and no sign-off.
