@@ -419,7 +419,13 @@ violations at 20% and 116 at 50%. So DRT-1231 comes with any detailed
 route on this routed database, while the full route of section 5 did not
 meet it, and the kept wires alone give about a hundred violations in a
 first pass; the repair's changes give the rest (1,760 at 20%). Why the
-router finds no access point on that pin was not read.
+router finds no access point on that pin was not read. A second scratch
+route, with ``_001460_`` (the pin's net) taken off its wires from the
+start and its guides kept, passed that point: its first pass ended after
+about 37 minutes with 198 violations and no DRT-1231 (its later passes
+were not waited for). Taking that net off its wires before the first
+detailed route should therefore spare a round its second first pass; the
+ECO round does not do so yet.
 
 State after these rounds: the ECO round repairs setup, hold in func and
 shift, slew, capacitance and clock slew before its reroute (figures in
