@@ -258,6 +258,31 @@ if {!$route} {
   close $report
   exit
 }
+# Pins on which the detailed router of this routed database finds no access
+# point (DRT-1231) whatever the round changed: a route of run 13's
+# unchanged routed database met it on this scan input after about half of
+# its first pass, and a route with this pin's net off its wires from the
+# start ended its first pass without it (runs/, run 13's record, section
+# 9). Their nets lose their wires here and keep their guides, so that the
+# round routes them with the changed nets and needs no second first pass.
+# A pin that is not in the database, or whose net has no wires, is
+# reported and left.
+set reroute_pins [list {u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI}]
+foreach pin $reroute_pins {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    puts $report "pin $pin: not in the database or its net has no wires; left"
+    continue
+  }
+  set net [$iterm getNet]
+  if {![llength [$net getGuides]]} {
+    error "pin $pin: net [$net getName] has no guides to route it again"
+  }
+  odb::dbWire_destroy [$net getWire]
+  puts $report "pin $pin: net [$net getName] taken off its wires before the route"
+}
 # The routed database keeps every net's guides, and the detailed router
 # assigns tracks along all of them and adds those wires to every net,
 # beside the wires that a kept net already has. With all guides in place,
