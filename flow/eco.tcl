@@ -258,16 +258,15 @@ if {!$route} {
   close $report
   exit
 }
-# Pins on which the detailed router of this routed database finds no access
-# point (DRT-1231) whatever the round changed: a route of run 13's
-# unchanged routed database met it on this scan input after about half of
-# its first pass, and a route with this pin's net off its wires from the
-# start ended its first pass without it (runs/, run 13's record, section
-# 9). Their nets lose their wires here and keep their guides, so that the
-# round routes them with the changed nets and needs no second first pass.
-# A pin that is not in the database, or whose net has no wires, is
+# Pins that meet DRT-1231 on this routed database
+# A router worker keeps only the access points inside its own box, and a
+# kept net whose wires reach a pin inside the box while every access point
+# of that pin lies outside stops the route. Run 13's rounds met it on these
+# two pins, on nets that no round changed. Their nets lose their wires
+# here and keep their guides, so that the round need not start its route
+# again. A pin that is not in the database, or whose net has no wires, is
 # reported and left.
-set reroute_pins [list {u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI}]
+set reroute_pins [list {u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI} {u_bank_2.pin\[703\]$_SDFFE_PN0P_/D}]
 foreach pin $reroute_pins {
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -283,6 +282,22 @@ foreach pin $reroute_pins {
   odb::dbWire_destroy [$net getWire]
   puts $report "pin $pin: net [$net getName] taken off its wires before the route"
 }
+# Trunk rule on kept nets
+# Read back from the routed database, the router holds the M1 pins of the
+# trunk nets' cells to twice the spacing from the rails, which the cells'
+# own drawing does not give: 328 of 881 violations after the fourth pass of
+# run 13's round, none of them cleared by a pass. Nets that keep their
+# wires drop the rule, so only their few ripped-up pieces lose the wider
+# spacing; rerouted trunk nets keep it.
+set trunk_kept 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr trunk_kept
+  }
+}
+puts $report "trunk nets that keep their wires, rule dropped: $trunk_kept"
+
 # The routed database keeps every net's guides, and the detailed router
 # assigns tracks along all of them and adds those wires to every net,
 # beside the wires that a kept net already has. With all guides in place,

@@ -439,3 +439,105 @@ while DRT-1231 comes, and the second carries the first one's violations;
 whether it then converges has not been seen. The next round should be
 judged on the first pass's violation count at 20% (1,760 without the
 neighbour nets).
+
+
+10. ECO round with the scan pin's net taken off first
+=====================================================
+
+At 323553c the round takes the wires off the net of
+``u_bank_1.pin\[792\]$_SDFFE_PN0P_/SI`` (``_001460_``) before its
+detailed route and keeps that net's guides. ``make eco FLOW=build/flow13e
+'ECO_MODES=func shift' ROUTE_THREADS=10`` started at 00:10 from run 13's
+routed database. The func and shift repairs gave the figures of section 9
+again, to the picosecond, and 757 nets were routed with guides. The passes
+of its detailed routes are listed below (``eco_shift.log``; route 2 ran
+beside the clean rebuild of section 11 and its first pass was slower).
+
+=======  ====  ================  =========  ==============================================
+Route    Pass  Violations after  Time       Note
+=======  ====  ================  =========  ==============================================
+1        0     9,204             38 min 54  no DRT-1231 on the scan pin
+1        1     766               42 min 33
+1        2     stopped at 60%    4 min 43   DRT-1231 on
+                                            ``u_bank_2.pin\[703\]$_SDFFE_PN0P_/D``
+2        0     9,824             45 min 47  retry with ``_016749_`` off its wires
+2        1     1,390             45 min 45
+2        2     1,129             9 min 00
+2        3     917               6 min 59
+2        4     881               6 min 02   stopped in pass 5 at 04:00
+=======  ====  ================  =========  ==============================================
+
+The second DRT-1231 came on ``_016749_``, a two-pin net from
+``_093635_`` (AND2x2) to the D pin of a bank register, which no round
+changed. In the router's source (``FlexDRWorker::initNet_term_helper``) a
+worker keeps only the access points of a pin that lie inside its own route
+box and stops with DRT-1231 when none is left, so a pin that a kept net
+reaches inside a worker's box while all of its access points lie outside
+meets it. Which pin does so depends on where the pass cuts the die into
+boxes, so the pin moves from pass to pass, and a first pass over the whole
+die comes again with every retry.
+
+The violations after pass 4 by the nets involved (``eco_drc.rpt-4.rpt``):
+
+==============================================  ==========
+Nets                                            Violations
+==============================================  ==========
+two signal nets                                 312
+a rail (VDD or VSS) and a cclk tree net         328
+one signal net                                  70
+a signal net and a trunk net                    68
+a rail and a signal net                         47
+others                                          56
+==============================================  ==========
+
+The 328 between a rail and a cclk tree net, all Metal Spacing (112 on M1,
+216 on M2), stayed at 328 in each of passes 1 to 4, while the rest fell from 1,062 to 553. The 198 violations
+of the scratch route of the unchanged database in section 9 were all Metal
+Spacing on M1 (58) and M2 (140), as these are; their nets were not read.
+One was read on ``6_route.odb``:
+at (10.278, 81.279) um the marker spans the gap between the VDD rail and
+the M1 shape of pin A of ``cclk_root_level1_320`` (BUFx16f, MX), which is
+0.018 um from the rail by the cell's own drawing. The trunk rule of
+``flow/route_setup.tcl`` doubles the spacing of these 50 nets on every
+layer, so the router holds that pin to 0.036 um from the rail. Why it
+does so on the database read back and not in run 13's own route was
+inferred, not read in its source: the kept via on the pin is taken as part
+of the net's route. The route of run 13 itself ended with 0 violations
+and DRC passed on the same shapes, so these markers come only with the
+routed database read back.
+
+The round was stopped at 04:00 in the fifth pass of its second route,
+since the 328 would not clear and a route of 64 passes would not end
+within this work, and the machine was given to the clean rebuild of
+section 11. For the next round, ``flow/eco.tcl`` drops the trunk rule on
+the nets that keep their wires (rerouted trunk nets keep it) and takes
+both DRT-1231 nets off their wires before the route. Neither change has
+run yet.
+
+11. Rebuild from a clean checkout
+=================================
+
+A clone of commit 323553c with an empty build folder ran ``make grepair
+THREADS=8`` from 00:10 to 01:49, beside the ECO round of section 10. Every
+stage from synthesis to the repair on global routes gave run 13's results
+again, as compared below with ``cmp`` against run 13's folder.
+
+==========================================================  =========
+File                                                        Result
+==========================================================  =========
+``1_synth.v``                                               identical
+``reports/synth_stat.txt``, ``scan_chains.txt``,
+``floorplan.txt``                                           identical
+``reports/timing_*`` and ``paths_*`` of global placement,
+placement and the clock tree, each mode                     identical
+``reports/route_congestion.rpt``                            identical
+``grepair.log``, run times left out                         identical
+==========================================================  =========
+
+The databases themselves differ in their bytes from the first kilobytes on,
+so they were not compared. The stage times of the rebuild were synthesis
+3 min 36 s, scan to the power grid 3 min 30 s, global placement with its
+timing 15 min 16 s, placement 15 min 18 s, the clock tree 25 min 11 s and
+the repair on global routes 36 min 44 s. ``make route THREADS=8
+ROUTE_THREADS=10`` on the rebuild started at 04:01, after the ECO round was
+stopped; its result is not in this record.

@@ -24,7 +24,9 @@ detailed-route row is the flow's own timer on the extracted final database,
 before sign-off. From run 11 on, placement estimates carry the signal wire
 capacitance fitted to extraction, so its placement and tree rows read worse
 than run 10's for the same wires. Run 13's detailed-route row is its sign-off's
-(func; hold in shift -48.2 ps).
+(func; hold in shift -48.2 ps). Its ECO-route row is the round of section
+10 of its record, stopped in the fifth pass of its second detailed route;
+DRC there is the router's count after the fourth pass.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -59,6 +61,7 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 13   b1dfa6a   clock tree       -16.1       -0.28       +10.0      \-              \-     9,744      r13_tree_repeaters.rst
 13   b1dfa6a   global route     -0.007      \-          +5.0       8               \-     9,744      r13_tree_repeaters.rst
 13   b1dfa6a   detailed route   -80.5       -1.85       -6.3       8               0      9,744      r13_tree_repeaters.rst
+13   b1dfa6a   ECO route        stopped     \-          \-         \-              881    9,744      r13_tree_repeaters.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
