@@ -7,7 +7,7 @@ FLOW     := build/flow
 THREADS  ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # The route and ECO stages run with their own thread count. A stage repeats
-# exactly only at the thread count it ran with, and release 1.0 was routed
+# exactly only at the thread count it ran with, and releases 1.0 and 1.1 were routed
 # with 10.
 ROUTE_THREADS ?= 10
 ROUTE_OR := FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
@@ -124,7 +124,7 @@ GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [con
 # example "func shift". Each round repairs on the extracted wires; the
 # round of the last mode routes every round's changes in detail, which
 # needs about 34 GB at this size and a first pass of about 40 minutes. By
-# default the routed database passes through unchanged, as in release 1.0.
+# default the routed database passes through unchanged, as in releases 1.0 and 1.1.
 # The list is part of the stage's hash, so a change of it runs the stage
 # again.
 ECO_MODES ?=

@@ -11,12 +11,12 @@ Berwick-PAC Integration Notes
 
 Berwick-PAC (level ``berwick_pac``) is the remote primitive attribute cache of
 one raster engine. Each graphics die holds four copies, one for each raster
-engine. The block is a flat ASAP7 hard macro with 72,984 placed cells and 23
+engine. The block is a flat ASAP7 hard macro with 73,927 placed cells and 23
 SRAM macros, clocked by cclk at 1.06 GHz, lclk at 1.0 GHz, pclk at 100 MHz
 and, in test, tclk at 100 MHz.
 
-Every figure below comes from the routed database of run 10, signed off by
-``make signoff`` at commit ``16d2907`` and released as release 1.0
+Every figure below comes from the routed database of run 13, signed off by
+``make signoff`` at commit ``52b1650`` and released as release 1.1
 (section 10), unless another run is named. The views are written by
 ``make handoff`` into the ``handoff`` folder of the flow folder that ``FLOW``
 names, and are not kept in the repository. They are listed below.
@@ -109,17 +109,18 @@ The figures are listed below.
 =======  ===========================  ===========================  ===========================
 Clock    SS earliest / latest (ps)    TT earliest / latest (ps)    FF earliest / latest (ps)
 =======  ===========================  ===========================  ===========================
-cclk     5 / 452                      5 / 391                      6 / 358
-lclk     40 / 132                     37 / 101                     36 / 84
-pclk     79 / 107                     57 / 83                      45 / 70
+cclk     17 / 380                     14 / 312                     12 / 277
+lclk     59 / 161                     50 / 122                     46 / 102
+pclk     83 / 101                     59 / 76                      47 / 62
 =======  ===========================  ===========================  ===========================
 
 The latest figure is taken over the rising and falling clock edges. The
-earliest cclk figure is the clock controller's own 6 registers, which the
-port drives directly; the earliest of the other registers and RAMs is
-294.6 ps at SS in the clock report. The model is written without a driving
-cell on the clock pins, so the block's own clock report, which keeps the
-constraints' driving cell, reads a few ps more (459.1 ps for cclk at SS).
+earliest cclk figure is the clock controller's own registers behind the
+input buffer at the port. Of the other sinks, the RAM clock pins arrive
+from 244.6 ps and the registers from 315.0 ps at SS, because the data RAMs
+are clocked ahead of their registers on purpose. The block's own clock
+report, which keeps the constraints' driving cell on the pin, reads
+379.4 ps for the latest cclk arrival at SS, as the model does.
 
 The target of 350 ps for insertion is met by lclk and pclk, not by cclk
 (section 9).
@@ -138,16 +139,16 @@ port, in func mode at SS (``berwick_pac_func_ss.latency.csv``).
 ======================  =====  =========  ===============================
 Group                   Clock  Registers  Latency min / mean / max (ps)
 ======================  =====  =========  ===============================
-``prim_`` inputs        cclk   340        288 / 327 / 337
-``prim_ready``          cclk   1          313
-``attr_ready``          cclk   6          313 / 313 / 314
-``attr_`` outputs       cclk   3          313 / 313 / 314
-``exp_in_``             cclk   545        319 / 354 / 360
-``exp_out_``            cclk   513        346 / 354 / 377
-``ltx_`` outputs        lclk   57         106 / 107 / 125
-``lrx_`` inputs         lclk   129        125 / 127 / 129
-``apb_`` inputs         pclk   46         88 / 103 / 110
-``apb_`` outputs        pclk   34         88 / 105 / 110
+``prim_`` inputs        cclk   348        304 / 358 / 367
+``prim_ready``          cclk   1          353
+``attr_ready``          cclk   6          322 / 327 / 328
+``attr_`` outputs       cclk   3          322 / 326 / 328
+``exp_in_``             cclk   545        291 / 328 / 345
+``exp_out_``            cclk   513        317 / 334 / 341
+``ltx_`` outputs        lclk   57         124 / 125 / 152
+``lrx_`` inputs         lclk   129        149 / 152 / 159
+``apb_`` inputs         pclk   46         93 / 98 / 105
+``apb_`` outputs        pclk   34         93 / 97 / 105
 ======================  =====  =========  ===============================
 
 Only three registers launch the worst paths of the ``attr_`` outputs,
@@ -205,8 +206,8 @@ capture    1            0         one launch and one capture pulse of cclk and o
 =========  ===========  ========  ==========================================================
 
 The block has 26 scan chains, each within one clock domain and at most 600
-flip-flops long (53 to 568 in run 6), on ``scan_in[25:0]`` and
-``scan_out[25:0]``. A full shift takes 818 tclk cycles (runs 8 to 10). The
+flip-flops long (53 to 562 in run 13), on ``scan_in[25:0]`` and
+``scan_out[25:0]``. A full shift takes 818 tclk cycles (run 13). The
 OCC pulse counters, the ``scan_en`` synchronizers and the reset synchronizer
 stages are not scanned.
 
@@ -264,16 +265,16 @@ capture    and pclk (tclk in capture), latency ignored, and     or a Gray-pointe
 7. Power and IR drop
 ====================
 
-On the testbench's sustained workload, run 10 draws 184.2 mW, of which
-155.0 mW is in the RAMs and 8.7 mW in the clock trees. The RAM figures rest
+On the testbench's sustained workload, run 13 draws 186.3 mW, of which
+155.0 mW is in the RAMs and 11.0 mW in the clock trees. The RAM figures rest
 on the specification's estimates per macro, so the total is an estimate.
-The worst static drop is 2.84% of the 0.7 V supply (19.9 mV), against the
+The worst static drop is 2.86% of the 0.7 V supply (20.0 mV), against the
 specification's limit of 3% per rail for the block.
 
 The drops of the die grid and the block's own grid add. The block therefore
-takes 2.84% of the supply out of the die-level static budget, and the die
-grid must bring each copy's M9 straps within the die budget less 2.84%. Each
-copy draws 184.2 mW / 0.7 V = 263 mA, so the four copies draw 1.05 A from
+takes 2.86% of the supply out of the die-level static budget, and the die
+grid must bring each copy's M9 straps within the die budget less 2.86%. Each
+copy draws 186.3 mW / 0.7 V = 266 mA, so the four copies draw 1.06 A from
 the die grid.
 
 8. Timing model
@@ -303,8 +304,8 @@ The model leaves out the following:
 mode and corner (``scripts/check_model.tcl``). For six ports of each group,
 input setup and hold and clock to output of every clock are timed on the
 block without derate or uncertainty and must agree with the model within
-2 ps. On run 10, in each of the three modes and at each of SS, TT and FF,
-64 arcs of 48 ports agreed, within 1.01 ps at SS, 0.92 ps at TT and 0.79 ps
+2 ps. On run 13, in each of the three modes and at each of SS, TT and FF,
+64 arcs of 48 ports agreed, within 1.13 ps at SS, 1.00 ps at TT and 0.85 ps
 at FF (the worst ``apb_prdata[19]`` against pclk, or tclk in test).
 ``scripts/check_lef.tcl`` found all 2,122 signal pins of the abstract on the
 side, layer and offset of their pin orders, the supplies on M9 and M1 to M7
@@ -313,41 +314,48 @@ obstructed clear of the pins.
 9. Not signed off
 =================
 
-Run 10 is not signed off. ``make signoff`` gave SIGNOFF FAIL, with 25 checks
-passing, slack open, and clocks and electrical failing. The misses are
-below, with run 9's figures beside them.
+Run 13 is not signed off. ``make signoff`` at ``52b1650`` gave SIGNOFF
+FAIL, with 24 checks passing and crossings, slack, clocks and electrical
+failing. Crossings failed only on the entry for the lclk and pclk scan
+outputs, which named run 10's chain ends; with the entry renewed at
+``152ec33``, ``signoff run --only crossings`` on run 13 passed. The misses
+are below, with run 10's figures beside them.
 
 =================================  ==================================  ==================================
-Check                              Run 10                              Run 9
+Check                              Run 13                              Run 10
 =================================  ==================================  ==================================
-Setup, SS                          -140.3 ps in func and capture,      -186.6 ps, 1,412 endpoints
-                                   783 endpoints
-``attr_data`` output setup, SS     -4.9 ps, 8 endpoints                -64.7 ps, 42 endpoints
-Hold, FF                           -18.4 ps in func and capture,       -14.9 ps, 137 endpoints;
-                                   2 endpoints; -43.1 ps in shift,     -47.4 ps in shift, 147 endpoints
-                                   13 endpoints
-``ltx_`` output hold, shift, FF    -4.2 ps, 8 endpoints                -101.2 ps, 67 endpoints
-Clock slew, TT                     152.6 ps against 60 ps at 937 of    118.4 ps at 55 pins
+Setup, SS                          -80.5 ps in func and capture,       -140.3 ps, 783 endpoints
+                                   122 endpoints
+``attr_data`` output setup, SS     met                                 -4.9 ps, 8 endpoints
+Hold, FF                           -6.3 ps in func and capture,        -18.4 ps, 2 endpoints;
+                                   7 endpoints; -48.2 ps in shift      -43.1 ps in shift
+``ltx_`` output hold, shift, FF    -9.5 ps, 20 endpoints               -4.2 ps, 8 endpoints
+Clock slew, TT                     70.7 ps against 60 ps at 13 of      152.6 ps at 937 pins
                                    13,805 clock pins
-Slew, SS                           286 pins over, worst 0.423 ns       442 pins over, worst 10.98 ns
-cclk input buffer                  cclk meets its controller with no   buffered by the tree builder
-                                   buffer and drives its 6 registers
-cclk skew                          161.1 ps at SS against 80 ps        338.3 ps
-cclk insertion                     459.1 ps at SS against 350 ps       605.1 ps
+Slew, SS                           83 pins over, worst 0.379 ns        286 pins over, worst 0.423 ns
+Capacitance                        1 pin, 23.51 fF against 23.04 fF    met
+cclk skew                          134.8 ps at SS against 80 ps        161.1 ps
+cclk insertion                     379.4 ps at SS against 350 ps       459.1 ps
 =================================  ==================================  ==================================
 
-The port-register skew, the capacitance limits and tclk's input buffer,
-which failed in run 9, pass in run 10. The model reproduces the misses at
-the ports. In particular, the chip must balance cclk against the block's
-insertion of section 3.1 and not against the 350 ps target.
+The input buffers on every clock port, which cclk lacked in run 10, pass in
+run 13. The model reproduces the misses at the ports. In particular, the
+chip must balance cclk against the block's insertion of section 3.1 and not
+against the 350 ps target. The shift hold misses lie between the lclk and
+cclk domains inside the block and do not reach the ports other than the
+``ltx_`` outputs.
 
 10. Release
 ===========
 
-Release 1.0 is commit ``e020f0b``, which builds run 10's routed database, and
-is not signed off. Its flow scripts are those of commit ``16d2907``, whose
-``make signoff`` gave the figures above; only the Makefile's defaults and the
-documents changed between them. ``make signoff`` at the release commit, with
-its default settings (8 threads up to the clock tree, 10 for the route, no
-ECO round), runs the scripts that built run 10 and writes the views again. A
-rebuild from a clean checkout has not been run.
+Release 1.1 is the commit that the README names, which builds run 13's
+routed database, and is not signed off. Its flow scripts up to the
+detailed route are those of commit ``52b1650``, whose ``make signoff`` gave
+the figures above; the later commits change the ECO round, which the
+default settings leave out, the crossing entry and the documents. ``make
+signoff`` at the release commit, with its default settings (8 threads up
+to the clock tree, 10 for the route, no ECO round), runs the scripts that
+built run 13 and writes the views again. A rebuild of run 13 from a clean
+checkout gave the same reports as run 13 from synthesis to the repair on
+global routes; its detailed route and sign-off had not ended when this
+release was made. Release 1.0 (commit ``e020f0b``, run 10) is superseded.

@@ -39,12 +39,12 @@ shift and capture, so `make signoff` ends in failure. The hand-off views of
 run 13 were built and their checks passed in the same make.
 
 An ECO round that repairs on the extracted wires (`flow/eco.tcl`,
-`runs/r13_tree_repeaters.rst` sections 4, 8 and 9) ran on a copy of run 13
-and was stopped in its detailed route each time; it has no sign-off. With the
+`runs/r13_tree_repeaters.rst` sections 4 and 8 to 10) ran on a copy of run
+13 and was stopped in its detailed route each time; it has no sign-off. With the
 renewed crossing entry and the pending rows of a4e2867 and later, every
 item that failed in run 13's sign-off has a pending row, so its verdict
 would read OPEN rather than FAIL; that was reasoned from the report, not
-run. Release 1.0 is still commit e020f0b, run 10 (Release section below). The RTL of run 13 is
+run. Release 1.1 builds run 13 (Release section below). The RTL of run 13 is
 commit b1dfa6a (specification section 1). The runs are recorded in
 `runs/`, run 13 in `runs/r13_tree_repeaters.rst`.
 
@@ -93,7 +93,8 @@ that it ran; run 10's are in brackets where they help.
 | Clock-controller simulations | two full-width pulses | pass, both controllers | run 13, `make occ` |
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps | run 13, `make handoff_checks` in `make signoff`, 52b1650 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
-| CI time | about 20 minutes | 23 min 14 s (1,394 s) on the CI machine (90bdfbe: 31 min 21 s) | fc2a909 |
+| CI time | about 20 minutes | 24 min 37 s (1,477 s) on the CI machine at 13f118d; 23 min 14 s (1,394 s) at fc2a909, 31 min 21 s at 90bdfbe | 13f118d |
+| Rebuild from a clean checkout | same results as the run | synthesis to the repair on global routes: every stage report identical to run 13's (`runs/r13_tree_repeaters.rst` section 11); route not ended | 323553c |
 | `make signoff` wall time | (recorded) | about 85 min from the routed database (fill and GDS 1 min, sign-off command 52 min, own checks and views 33 min), beside an ECO round | run 13, 52b1650 |
 
 `runs/signoff.csv` holds run 13's figures, recorded by its `make signoff`.
@@ -131,22 +132,22 @@ above. Its routed setup misses are those that repair on global routes did
 not see (-0.007 ps there, -80.5 ps extracted).
 
 Run 13's ECO round (`make eco FLOW=build/flow13e 'ECO_MODES=func shift'`,
-record sections 4, 8 and 9) reads the extracted wires. Before its reroute
-it takes func setup from -80.5 to +0.1 ps (122 slew buffers, 92 cells
-resized), func hold from -6.3 to +5.0 ps (38 delay cells), shift hold from
--48.1 to +5.1 ps at FF (80 delay cells) and the clock pins of 8 clock
+record sections 4 and 8 to 10) reads the extracted wires. Before its
+reroute it takes func setup from -80.5 to +0.1 ps (122 slew buffers, 92
+cells resized), func hold from -6.3 to +5.0 ps (38 delay cells), shift hold
+from -48.1 to +5.1 ps at FF (80 delay cells) and the clock pins of 8 clock
 gates from up to 90.0 to at most 68.0 ps at SS (sized up). Four causes of
 its slow, violation-laden reroute were found and fixed (846348e to
-1280b0c): a full global route at its start, every net's guides in the
-detailed route, a detailed route for each mode, and extraction inside the
-routing session, which rewrote every net's wires (1.24 million violations
-20% into the first pass; 1,760 once extraction runs in a process of its
-own). Its one detailed route for both modes still meets DRT-1231 on an
-unchanged scan pin about 55% into the first pass, as a detailed route of
-the unchanged routed database does too; the retry then puts that
-net's guides back and routes again, and that second route was stopped in
-its pin access at the end of this work. The round has no figures after its
-reroute and no sign-off.
+1280b0c). In its latest attempt (323553c, section 10) the scan pin's net
+was taken off its wires first, and the first detailed route passed the
+point where DRT-1231 had come, then met it on another unchanged pin in its
+third pass; the retry's route came down to 881 violations after five
+passes, of which 328, between the rails and the cclk trunk nets, stayed the
+same in every pass. These come from the trunk rule's doubled spacing held
+against the cells' own pins on the database read back, so the round now
+drops the rule on trunk nets that keep their wires and takes both DRT-1231
+nets off their wires first; that has not run. The round has no figures
+after its reroute and no sign-off.
 
 Open (`signoff/pending`): setup at SS on long signal wires in the miss
 table; hold in func on the intake queue RAM's write data and in shift on
@@ -155,43 +156,48 @@ before the cclk capture; `ltx_` output hold in shift; clock slew at 13 leaf
 pins; signal slew at 83 pins, the worst on the scan enable pins of clock
 gate copies; one capacitance miss; cclk skew (the RAM clock pins against
 the registers) and insertion at SS, and tclk in shift; the ECO round's
-detailed route, not ended (DRT-1231 on an unchanged scan pin); CI time (23 min 14 s against an aim of about 20); `make signoff`
-from a clean checkout, not run. The two mutants that the bench cannot catch at the
+detailed route, not ended (DRT-1231 on unchanged pins and 328 trunk-rule
+markers that no pass cleared); CI time (24 min 37 s against an aim of about
+20, of which global placement takes about 13 minutes); `make signoff` from
+a clean checkout, run to the repair on global routes only. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
 
 ## Release
 
-Release 1.0 is commit **e020f0b**, which builds run 10's routed database,
-and it is **not signed off**.
-Its misses are the open rows of the table above, each with its figure, and
-`signoff/pending` gives each cause. `signoff run signoff/berwick_pac.toml
---release` was not run, since items are open and its release bars fail
-every open item.
+Release 1.1 is the commit tagged **release-1.1**, which builds run 13's routed
+database, and it is **not signed off**. Its misses are the open rows of the
+table above, each with its figure, and `signoff/pending` gives each cause.
+`signoff run signoff/berwick_pac.toml --release` was not run, since items
+are open and its release bars fail every open item. Release 1.0 (commit
+e020f0b, run 10) is superseded: run 13 misses less on setup, clock slew,
+signal slew, output setup, the clock tree from each port and the input
+buffers, and more on hold in shift, `ltx_` output hold and one capacitance
+pin.
 
-The hand-off views of release 1.0 were built by `make handoff` within run
-10's `make signoff` into `build/flow10/handoff` (none is committed). Their
-checks passed: the LEF check found all 2,122 signal pins on the side, layer
-and offset of `pins/`, the supplies on M9 and M1 to M7 obstructed clear of
-the pins; the model check agreed with the routed block within 2 ps on 64
-arcs of 48 ports in func, shift and capture at SS, TT and FF (worst 1.01 ps
-at SS). `doc/integration.rst` gives run 10's figures for the chip team.
+The hand-off views of release 1.1 were built by `make handoff` within run
+13's `make signoff` at 52b1650 into `build/flow13/handoff` (none is
+committed). Their checks passed: the LEF check found all 2,122 signal pins
+on the side, layer and offset of `pins/`, the supplies on M9 and M1 to M7
+obstructed clear of the pins; the model check agreed with the routed block
+within 2 ps on 64 arcs of 48 ports in func, shift and capture at SS, TT and
+FF (worst 1.13 ps at SS). Each Liberty model is written in a session that
+loads only its own corner. `doc/integration.rst` gives run 13's figures for
+the chip team.
 
 `make signoff` at the release commit, with its default settings (8 threads
-up to the clock tree, 10 for the route and no ECO round), runs the same
-scripts that built run 10, whose stages were found unchanged by content
-hash. From the routed database on, it took 4,550 s (fill, GDS, the sign-off
-command, the own checks and the views), while an ECO experiment shared the
-machine. A rebuild from a clean checkout has not been run; its route stage
-alone took 3 hours 37 minutes in run 10.
-
-Run 13 misses less than release 1.0 on setup, clock slew, signal slew,
-output setup, the clock tree from each port and the input buffers, and
-more on hold in shift, `ltx_` output hold and one capacitance pin. Its
-views were built and checked in its `make signoff` at 52b1650 (into
-`build/flow13/handoff`, figures in the table above). No release is made
-from it before its ECO round is signed off; `doc/integration.rst` still
-gives run 10's figures.
+up to the clock tree, 10 for the route and no ECO round), runs the scripts
+that built run 13: since 52b1650 no script, setting or constraint that
+the stages up to the detailed route read has changed, the later commits
+change only the ECO round, which these settings leave out, the crossing
+entry and the documents, and in the rebuild below the stages up to the
+repair on global routes had run 13's content hashes. From
+the routed database on, run 13's `make signoff` took about 85 minutes. A
+rebuild from a clean checkout at 323553c gave run 13's reports from
+synthesis to the repair on global routes (1 hour 40 minutes); its detailed
+route, about 3 hours 20 minutes in run 13, had not ended when this release
+was made, so the release's views have not yet been built from a clean
+checkout.
 
 ## Layout of the repository
 
@@ -244,10 +250,17 @@ detailed route, and at d3ddd9f, with the assembler change and calibrated
 estimates, in 32 min 19 s at four threads beside a ten-thread detailed
 route (synthesis to the power grid 10 minutes, the global stage with its
 timing 18, the checks of the placed design 5). The CI machine passed
-commit 90bdfbe in 1,881 s (31 min 21 s). The aim of 20 minutes is still
-missed: synthesis (6 to 10 minutes) and the timing-driven global placement
-(14 to 18) run one after the other, and CI stops at global placement as
-the requirements ask.
+commit 90bdfbe in 1,881 s (31 min 21 s), fc2a909 in 1,394 s and 13f118d
+in 1,477 s (24 min 37 s). The aim of 20 minutes is still missed. In the
+clean rebuild at 323553c (8 threads, beside a ten-thread route) synthesis
+took 3 min 36 s, scan to the power grid 3 min 30 s, and the global stage
+15 min 16 s, of which the timing-driven global placement session took
+13 min 23 s and the timing of the three modes 1 min 50 s. The checks of
+the placed design took 169 s (early sign-off), 119 s (scan shift) and 40 s
+(floorplan) one by one on run 13's placement, and the sources, bench,
+coverage and mutants 481 s, which CI runs beside the flow (all measured
+beside a ten-thread detailed route). The global placement is thus the
+largest share of the time that CI waits for.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the
 sign-off command on every group, mode and corner, and then the own checks
