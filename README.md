@@ -44,7 +44,7 @@ An ECO round that repairs on the extracted wires (`flow/eco.tcl`,
 renewed crossing entry and the pending rows of a4e2867 and later, every
 item that failed in run 13's sign-off has a pending row, so its verdict
 would read OPEN rather than FAIL; that was reasoned from the report, not
-run. Release 1.1 builds run 13 (Release section below). The RTL of run 13 is
+run. Release 1.1 (commit ac352f8) builds run 13 (Release section below). The RTL of run 13 is
 commit b1dfa6a (specification section 1). The runs are recorded in
 `runs/`, run 13 in `runs/r13_tree_repeaters.rst`.
 
@@ -165,7 +165,7 @@ ports and an unchecked bound of the bench are listed in
 
 ## Release
 
-Release 1.1 is the commit tagged **release-1.1**, which builds run 13's routed
+Release 1.1 is commit **ac352f8** (tag `release-1.1`), which builds run 13's routed
 database, and it is **not signed off**. Its misses are the open rows of the
 table above, each with its figure, and `signoff/pending` gives each cause.
 `signoff run signoff/berwick_pac.toml --release` was not run, since items
