@@ -7,8 +7,9 @@ FLOW     := build/flow
 THREADS  ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # The route and ECO stages run with their own thread count. A stage repeats
-# exactly only at the thread count it ran with, and releases 1.0 and 1.1 were routed
-# with 10.
+# only at the thread count it ran with, and releases 1.0 and 1.1 were routed
+# with 10. The stages up to the repair on global routes repeat exactly; the
+# detailed route of a rebuild departed from run 13's by two wires.
 ROUTE_THREADS ?= 10
 ROUTE_OR := FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

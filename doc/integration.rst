@@ -357,5 +357,6 @@ signoff`` at the release commit, with its default settings (8 threads up
 to the clock tree, 10 for the route, no ECO round), runs the scripts that
 built run 13 and writes the views again. A rebuild of run 13 from a clean
 checkout gave the same reports as run 13 from synthesis to the repair on
-global routes; its detailed route and sign-off had not ended when this
-release was made. Release 1.0 (commit ``e020f0b``, run 10) is superseded.
+global routes. Its detailed route departs from run 13's by two wires in
+track assignment, so the figures of a rebuild will differ a little; that
+route and its sign-off had not ended when this release was made. Release 1.0 (commit ``e020f0b``, run 10) is superseded.

@@ -540,4 +540,11 @@ so they were not compared. The stage times of the rebuild were synthesis
 timing 15 min 16 s, placement 15 min 18 s, the clock tree 25 min 11 s and
 the repair on global routes 36 min 44 s. ``make route THREADS=8
 ROUTE_THREADS=10`` on the rebuild started at 04:01, after the ECO round was
-stopped; its result is not in this record.
+stopped. It does not repeat run 13's route exactly. Its global route and
+pin access logged the same lines, but the second round of track assignment
+laid 63,956 vertical and 74,683 horizontal wires where run 13's laid 63,958
+and 74,685, and the first pass then read 4,819 violations at 20%, as run
+13's did, and 7,556, 11,790, 13,999 and 17,178 at 30% to 70% against run
+13's 7,558, 11,792, 14,001 and 17,180. The cause was not read. The
+rebuild's routed figures will therefore differ a little from run 13's;
+the route had not ended when this record was written.

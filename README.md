@@ -94,7 +94,7 @@ that it ran; run 10's are in brackets where they help.
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps | run 13, `make handoff_checks` in `make signoff`, 52b1650 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
 | CI time | about 20 minutes | 24 min 37 s (1,477 s) on the CI machine at 13f118d; 23 min 14 s (1,394 s) at fc2a909, 31 min 21 s at 90bdfbe | 13f118d |
-| Rebuild from a clean checkout | same results as the run | synthesis to the repair on global routes: every stage report identical to run 13's (`runs/r13_tree_repeaters.rst` section 11); route not ended | 323553c |
+| Rebuild from a clean checkout | same results as the run | synthesis to the repair on global routes: every stage report identical to run 13's (`runs/r13_tree_repeaters.rst` section 11); the detailed route differs from run 13's by two track-assignment wires and two violations in its first pass, and had not ended | 323553c |
 | `make signoff` wall time | (recorded) | about 85 min from the routed database (fill and GDS 1 min, sign-off command 52 min, own checks and views 33 min), beside an ECO round | run 13, 52b1650 |
 
 `runs/signoff.csv` holds run 13's figures, recorded by its `make signoff`.
@@ -194,10 +194,12 @@ entry and the documents, and in the rebuild below the stages up to the
 repair on global routes had run 13's content hashes. From
 the routed database on, run 13's `make signoff` took about 85 minutes. A
 rebuild from a clean checkout at 323553c gave run 13's reports from
-synthesis to the repair on global routes (1 hour 40 minutes); its detailed
-route, about 3 hours 20 minutes in run 13, had not ended when this release
-was made, so the release's views have not yet been built from a clean
-checkout.
+synthesis to the repair on global routes (1 hour 40 minutes). Its detailed
+route, about 3 hours 20 minutes in run 13, departs from run 13's by two
+wires in track assignment, so a clean rebuild reproduces run 13's routed
+figures only closely, not exactly. That route had not ended when this
+release was made, so the release's views have not yet been built from a
+clean checkout.
 
 ## Layout of the repository
 
