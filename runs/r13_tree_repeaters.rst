@@ -545,6 +545,7 @@ pin access logged the same lines, but the second round of track assignment
 laid 63,956 vertical and 74,683 horizontal wires where run 13's laid 63,958
 and 74,685, and the first pass then read 4,819 violations at 20%, as run
 13's did, and 7,556, 11,790, 13,999 and 17,178 at 30% to 70% against run
-13's 7,558, 11,792, 14,001 and 17,180. The cause was not read. The
+13's 7,558, 11,792, 14,001 and 17,180; the pass ended with 32,489
+violations against run 13's 32,494. The cause was not read. The
 rebuild's routed figures will therefore differ a little from run 13's;
 the route had not ended when this record was written.
