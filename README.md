@@ -143,8 +143,9 @@ was taken off its wires first, and the first detailed route passed the
 point where DRT-1231 had come, then met it on another unchanged pin in its
 third pass; the retry's route came down to 881 violations after five
 passes, of which 328, between the rails and the cclk trunk nets, stayed the
-same in every pass. These come from the trunk rule's doubled spacing held
-against the cells' own pins on the database read back, so the round now
+same in every pass. The one read is the trunk rule's doubled spacing held
+against a cell's own drawn pin, which run 13's own route did not flag (why
+the database read back differs was inferred, not read), so the round now
 drops the rule on trunk nets that keep their wires and takes both DRT-1231
 nets off their wires first; that has not run. The round has no figures
 after its reroute and no sign-off.
