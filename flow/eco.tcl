@@ -231,6 +231,22 @@ dict for {name net} $touched {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+# Cells that this round added, moved or resized, with those of the rounds
+# before it in this stage (6_eco.changed beside 6_eco.odb), for the nets
+# that cross them below.
+set changed_names {}
+if {$input eq "6_eco" && [file exists $build_dir/6_eco.changed]} {
+  set handle [open $build_dir/6_eco.changed]
+  set changed_names [split [string trim [read $handle]] \n]
+  close $handle
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed_names $name
+  }
+}
+set changed_names [lsort -unique [lsearch -all -inline -not -exact $changed_names {}]]
 # Nets that an earlier round left without wires are routed with these.
 set unrouted 0
 foreach net [$block getNets] {
@@ -254,6 +270,9 @@ global_connect
 global_route -end_incremental -allow_congestion
 if {!$route} {
   save_checkpoint 6_eco
+  set handle [open $build_dir/6_eco.changed w]
+  puts $handle [join $changed_names \n]
+  close $handle
   puts $report "$mode: detailed route left to the next round"
   close $report
   exit
@@ -282,6 +301,151 @@ foreach pin $reroute_pins {
   odb::dbWire_destroy [$net getWire]
   puts $report "pin $pin: net [$net getName] taken off its wires before the route"
 }
+# Kept nets across changed cells
+# A resized cell can bring shapes where a kept net's wires already run: the
+# larger clock gates have Metal2 in their drawing. In run 13's round with
+# the trunk rule dropped, 35 violations stayed from the ninth pass on, all
+# but a few shorts on Metal2 between a kept net and such a cell or a net
+# routed again beside it, within the miss table's block; a kept net has no
+# guides in the route and was not moved. Kept nets whose wires on Metal1 to
+# Metal3 cross a pin or obstruction of a changed cell on the same layer,
+# or a Metal1 pin on Metal2, bloated by 40 nm, lose their wires here and
+# keep their guides. Wire segments are read from the wire's encoding, from
+# point to point, without their width, which the bloat covers.
+proc eco_box_hit {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc eco_crossing_nets {block insts bloat bin} {
+  set keep [dict create]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set origin_x [[$inst getBBox] xMin]
+    set origin_y [[$inst getBBox] yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "kept nets across changed cells: [$inst getName] has orientation $orient"
+    }
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    foreach shape $shapes {
+      if {[$shape getTechLayer] eq "NULL"} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni {M1 M2 M3}} {
+        continue
+      }
+      set xa [$shape xMin]
+      set xb [$shape xMax]
+      set ya [$shape yMin]
+      set yb [$shape yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $xb}] [expr {$width - $xa}]] xa xb
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $yb}] [expr {$height - $ya}]] ya yb
+      }
+      set x0 [expr {$origin_x + $xa - $bloat}]
+      set y0 [expr {$origin_y + $ya - $bloat}]
+      set x1 [expr {$origin_x + $xb + $bloat}]
+      set y1 [expr {$origin_y + $yb + $bloat}]
+      set layers [expr {$layer eq "M1" ? {M1 M2} : [list $layer]}]
+      foreach on $layers {
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+          for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            dict lappend keep $on,$bx,$by [list $x0 $y0 $x1 $y1]
+          }
+        }
+      }
+    }
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set layer ""
+    set px ""
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        set px ""
+        continue
+      }
+      if {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+        if {[$decoder getLayer] ne "NULL"} {
+          set layer [[$decoder getLayer] getName]
+        }
+        continue
+      }
+      if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {$px ne "" && $layer in {M1 M2 M3}} {
+        set x0 [expr {min($x, $px)}]
+        set x1 [expr {max($x, $px)}]
+        set y0 [expr {min($y, $py)}]
+        set y1 [expr {max($y, $py)}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
+          for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
+            if {[dict exists $keep $layer,$bx,$by]
+                && [eco_box_hit [dict get $keep $layer,$bx,$by] $x0 $y0 $x1 $y1]} {
+              set hit 1
+            }
+          }
+        }
+      }
+      set px $x
+      set py $y
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set changed_insts {}
+foreach name $changed_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend changed_insts $inst
+  }
+}
+set crossing 0
+foreach net [eco_crossing_nets $block $changed_insts 40 2000] {
+  if {![llength [$net getGuides]]} {
+    error "kept nets across changed cells: [$net getName] has no guides"
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr crossing
+}
+puts $report "changed cells [llength $changed_insts]; kept nets across them taken off their wires: $crossing"
+flush $report
+
 # Trunk rule on kept nets
 # Read back from the routed database, the router holds the M1 pins of the
 # trunk nets' cells to twice the spacing from the rails, which the cells'
@@ -337,10 +501,61 @@ flush $report
 # net beside a changed cell beforehand (4,767 nets on run 13) did not
 # prevent it and raised the first pass's violations from 1,760 to 7,273
 # at 20%.
+# A route that ends with violations left is run again in the same way: the
+# nets that its last report names lose their wires and get back their
+# guides. In run 13's round the violations stood at 35 from the ninth pass
+# to the eleventh, each such pass taking about 14 minutes, while a route
+# from scratch ended at 0 in its seventh pass; so every route but the last
+# ends after eco_route_first_iterations passes.
+set eco_route_first_iterations 10
+proc eco_restore {net saved_guides} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength [$net getGuides]]} {
+    if {![dict exists $saved_guides [$net getName]]} {
+      error "route: [$net getName] has no guides"
+    }
+    foreach guide [dict get $saved_guides [$net getName]] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+}
 for {set attempt 1} {1} {incr attempt} {
+  set iterations [expr {$attempt < $eco_route_attempts ? $eco_route_first_iterations : $route_end_iteration}]
+  file delete -force $reports/eco_drc.rpt
   if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
-                 -droute_end_iter $route_end_iteration -verbose 1} message]} {
-    break
+                 -droute_end_iter $iterations -verbose 1} message]} {
+    set handle [open $reports/eco_drc.rpt]
+    set drc [read $handle]
+    close $handle
+    set violations [regexp -all {violation type:} $drc]
+    puts $report "route attempt $attempt: $violations violations after at most $iterations passes"
+    flush $report
+    if {$violations == 0 || $attempt >= $eco_route_attempts} {
+      break
+    }
+    set again [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $drc] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "route attempt $attempt: no net named $name in the report"
+      }
+      if {![$net isSpecial]} {
+        dict set again $name $net
+      }
+    }
+    if {![dict size $again]} {
+      puts $report "route attempt $attempt: the violations name no signal net; left"
+      break
+    }
+    dict for {name net} $again {
+      eco_restore $net $saved_guides
+    }
+    puts $report "route attempt $attempt: [dict size $again] nets of the violations routed again"
+    flush $report
+    continue
   }
   # The error carries only its code; the pin is named in the log, which
   # FLOW_LOG gives.
@@ -375,18 +590,7 @@ for {set attempt 1} {1} {incr attempt} {
   # Such a net lost its guides with its wires kept; it gets them back from
   # the routed database's copy.
   dict for {name net} $again {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {![llength [$net getGuides]]} {
-      if {![dict exists $saved_guides $name]} {
-        error "route attempt $attempt: $name has no guides"
-      }
-      foreach guide [dict get $saved_guides $name] {
-        lassign $guide layer via_layer box congested
-        odb::dbGuide_create $net $layer $via_layer $box $congested
-      }
-    }
+    eco_restore $net $saved_guides
   }
   flush $report
 }
