@@ -549,3 +549,95 @@ and 74,685, and the first pass then read 4,819 violations at 20%, as run
 violations against run 13's 32,494. The cause was not read. The
 rebuild's routed figures will therefore differ a little from run 13's;
 the route had not ended when this record was written.
+
+
+12. ECO rounds with the trunk rule dropped and crossing nets rerouted
+=====================================================================
+
+Both rounds below ran ``make eco FLOW=build/flow13e 'ECO_MODES=func shift'
+ROUTE_THREADS=10`` from run 13's routed database. The func and shift
+repairs gave the figures of section 9 again, to the picosecond
+(``reports/eco_func.txt``, ``reports/eco_shift.txt``), and both nets of the
+two DRT-1231 pins of section 10 were taken off their wires before the
+route.
+
+**At 8897100** (started 05:44): the trunk rule was dropped on the 50 trunk
+nets that keep their wires, and 758 nets were routed with guides. No
+DRT-1231 came. The passes (``eco_shift.log``; the reports of each pass
+were kept aside):
+
+====  ================  =========  ==========================================
+Pass  Violations after  Time       Note
+====  ================  =========  ==========================================
+0     8,228             32 min 43
+1     480               31 min 56  no rail and cclk tree net marker (section
+                                   10: 328 in every pass)
+2     289               3 min 52
+3     79                2 min 40
+4     67                1 min 03
+5     60                1 min 01
+6     60                0 min 53
+7     36                15 min 46  first stubborn-tiles pass
+8     36                0 min 32
+9     35                8 min 42
+10    35                0 min 30   stopped in pass 11 at 07:53
+====  ================  =========  ==========================================
+
+Dropping the trunk rule on the kept trunk nets removed the 328 markers
+between the rails and the cclk tree nets. The 35 violations left after
+pass 9 were 30 on Metal2, 1 on Metal3 and 4 on Metal4, all but two
+within x 250 to 300 um and y 88 to 128 um, the miss table's block where
+the round resized 8 clock gates and added most of its cells. Four were
+shorts between a kept net and a resized clock gate itself (``inst:`` in
+the report: ``u_miss.gen_entry[27].u_gate.u_cell`` twice,
+``u_miss.gen_entry[16].u_gate.u_cell_clone4`` and
+``u_miss.gen_entry[15].u_gate.u_cell``), and most of the rest shorts
+between a kept net and a net routed again beside those gates. The clock
+gates have Metal2 in their drawing (read in the library's LEF: two
+Metal2 shapes in ICGx4 and ICGx5, five in the DC sizes), and a resized
+gate is wider and legalized anew, so its Metal2 can come under a kept
+net's Metal2 wire; a kept net has no guides in the route, and the router
+did not move it. The round was stopped there,
+since the same 35 stood through two stubborn-tiles passes of 9 to 16
+minutes each.
+
+**At 8d568a7** (started 07:53), with two changes in ``flow/eco.tcl``:
+
+1. Kept nets whose wires on Metal1 to Metal3 cross a pin or obstruction
+   of a cell that a round of the stage added, moved or resized (on the
+   same layer, or a Metal1 pin on Metal2), bloated by 40 nm, lose their
+   wires before the route and keep their guides. The wire segments are
+   read from each wire's encoding (``odb::dbWireDecoder``), since neither
+   the Tcl nor the Python interface here has the wire shape iterator. The
+   changed cells of the func round reach the shift round's route through
+   ``6_eco.changed`` beside ``6_eco.odb``. On the round: 332 changed
+   cells, 647 kept nets taken off their wires, 1,405 nets routed with
+   guides (``reports/eco_shift.txt``). A trial on ``6_route.odb`` with 92
+   of the earlier rounds' cells found 396 nets in 39 s, four of them nets
+   of the 35 violations above.
+2. A route that ends with violations runs again after the nets that its
+   report names lose their wires and get their guides back, up to
+   ``eco_route_attempts``; every route but the last ends after at most 10
+   passes. This path did not run: the first route ended at 0.
+
+====  ================  =========  ==========================================
+Pass  Violations after  Time       Note
+====  ================  =========  ==========================================
+0     17,481            29 min 45
+1     1,851             27 min 54
+2     1,040             5 min 37
+3     178               3 min 36
+4     53                1 min 20
+5     33                0 min 34
+6     33                0 min 18
+7     3                 7 min 10   first stubborn-tiles pass
+8     3                 0 min 11
+9     0                 1 min 30
+====  ================  =========  ==========================================
+
+The detailed route took 1 h 18 min in all (peak 36.3 GB), the round from
+07:53 to 09:33 (``make_eco.out``: ``route attempt 1: 0 violations after at
+most 10 passes``). The shift session's timing after the reroute, on the
+extracted wires: hold +14.6 ps at SS and +0.8 ps at FF, against +15.6 and
++5.1 ps on global routes before it. The func figures after the reroute
+come from the sign-off below, which the round does not time.
