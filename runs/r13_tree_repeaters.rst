@@ -641,3 +641,73 @@ most 10 passes``). The shift session's timing after the reroute, on the
 extracted wires: hold +14.6 ps at SS and +0.8 ps at FF, against +15.6 and
 +5.1 ps on global routes before it. The func figures after the reroute
 come from the sign-off below, which the round does not time.
+
+Sign-off of the round's database
+--------------------------------
+
+``make signoff FLOW=build/flow13e 'ECO_MODES=func shift' THREADS=8
+ROUTE_THREADS=10 SIGNOFF_FLAGS=--record`` at 8d568a7 (from 09:34, the
+stages up to the ECO round unchanged) gave **SIGNOFF FAIL**: 25 groups
+pass, slack and electrical fail and clocks is open. Against run 13's
+sign-off without the round (section 6, 52b1650):
+
+====================================  ==================================  ==================================
+Check                                 Run 13 (52b1650)                    Run 13 with the ECO round (8d568a7)
+====================================  ==================================  ==================================
+setup, SS, func and capture           -80.5 ps, 122 endpoints, 1.85 ns    -47.3 ps, 19 endpoints, 0.347 ns
+hold, func and capture, FF            -6.3 ps, 7 endpoints                pass
+hold, shift                           -48.2 ps FF, -39.2 TT, -29.7 SS     pass
+``ltx_`` output hold, shift, FF       -9.5 ps, 20 endpoints               pass
+worst hold slack, all modes           -48.2 ps                            +0.7 ps
+clock slew, TT                        70.7 ps, 13 pins                    102.8 ps, 13 pins
+signal slew, SS / TT / FF             83 / 76 / 77 pins, 0.379 ns         40 / 35 / 32 pins, 0.520 ns
+capacitance                           1 pin, 23.51 fF against 23.04       pass
+DRC, LVS, routing, IR                 pass, 2.86%                         pass
+power on the bench workload           186.3 mW                            186.3 mW
+cell area                             11,451.8 um2                        11,476.9 um2
+cells, SLVT share                     73,927, 4.26%                       74,167, 4.40%
+====================================  ==================================  ==================================
+
+The own checks of the same ``make signoff``: starting utilization 47.97%
+(pass), SLVT share 4.40% of 74,167 cells (pass), and the clock report:
+
+=====  ========  =================  =================  =================
+Clock  Mode      Slow skew / ins.   Typical            Fast
+=====  ========  =================  =================  =================
+cclk   func      136.3 / 382.2 ps   107.7 / 310.9 ps   95.8 / 275.8 ps
+lclk   func      34.8 / 174.9 ps    28.6 / 132.8 ps    25.4 / 110.7 ps
+pclk   func      13.6 / 115.5 ps    13.0 / 85.0 ps     13.0 / 69.4 ps
+tclk   shift     151.2 / 420.8 ps   107.7 / 326.2 ps   101.2 / 286.5 ps
+tclk   capture   280.7 / 420.8 ps   206.7 / 310.9 ps   190.5 / 275.8 ps
+=====  ========  =================  =================  =================
+
+The round closes hold in every mode, the ``ltx_`` output hold and the
+capacitance miss, and cuts the setup misses from 122 endpoints to 19. Its
+own reroute makes three things worse, read on the signed-off database:
+
+1. **Setup.** The worst path, ``u_miss.s4_handle[44]`` to
+   ``queue_write_reference[1]`` (-47.3 ps), runs through ``wire31437``, a
+   BUFx2 that the round's slew repair added, driving 30.1 fF at 0.150 ns
+   of slew into an OR5x1 of 162.5 ps. The repair judged the changed nets
+   on their global routes and ended at +0.1 ps; their detailed routes
+   came out longer.
+2. **Signal slew.** 27 of the 40 pins at SS are scan enable pins of
+   miss-table clock gates on one net, ``net31359`` (49 loads, 58.3 fF of
+   wire, 0.520 ns at its far pins). The round's slew repair put a BUFx16f
+   (``wire31383``) beside the net's old BUFx16f driver, so the whole net
+   was new and routed again across the miss table's block; the old net
+   read at most 0.379 ns.
+3. **Clock slew.** The worst pins are those of
+   ``u_miss.gen_entry[16].entry_clk_clone4`` (15 registers, 18.6 fF of
+   wire, 113.0 ps at SS, 102.8 ps at TT), the leaf net of a clock gate
+   that the round sized from ICGx4 to ICGx5 for clock slew (73.5 to 61.9
+   ps at SS on the old wires); with the gate's new pins the net was routed
+   again and came out longer.
+
+All three come from nets that the round lays anew inside the miss table's
+block (x 240 to 300 um, y 80 to 140 um), where the route detours. For the
+next round: judge the round's changed nets on a trial detailed route of
+that block, or give the repair a slew and setup margin there; split the
+scan enable net among several drivers instead of a repeater at its root;
+and keep a resized clock gate's leaf net on its old layers. None of these
+has run.

@@ -26,7 +26,11 @@ capacitance fitted to extraction, so its placement and tree rows read worse
 than run 10's for the same wires. Run 13's detailed-route row is its sign-off's
 (func; hold in shift -48.2 ps). Its ECO-route row is the round of section
 10 of its record, stopped in the fifth pass of its second detailed route;
-DRC there is the router's count after the fourth pass.
+DRC there is the router's count after the fourth pass. ECO route 2 is the
+round at 8897100 (record section 12), stopped in its eleventh pass with 35
+violations; ECO route 3 is the round at 8d568a7, whose route ended at 0,
+and its row is its sign-off's (setup func at SS, worst hold over all
+modes).
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -62,6 +66,8 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 13   b1dfa6a   global route     -0.007      \-          +5.0       8               \-     9,744      r13_tree_repeaters.rst
 13   b1dfa6a   detailed route   -80.5       -1.85       -6.3       8               0      9,744      r13_tree_repeaters.rst
 13   b1dfa6a   ECO route        stopped     \-          \-         \-              881    9,744      r13_tree_repeaters.rst
+13   b1dfa6a   ECO route 2      stopped     \-          \-         \-              35     9,744      r13_tree_repeaters.rst
+13   b1dfa6a   ECO route 3      -47.3       -0.347      +0.7       8               0      9,744      r13_tree_repeaters.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
