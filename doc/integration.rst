@@ -345,6 +345,18 @@ against the 350 ps target. The shift hold misses lie between the lclk and
 cclk domains inside the block and do not reach the ports other than the
 ``ltx_`` outputs.
 
+A later sign-off, of run 13 with its ECO round (``make signoff
+FLOW=build/flow13e 'ECO_MODES=func shift'`` at ``8d568a7``), is not the
+release's database. It gave SIGNOFF FAIL with 25 checks passing: hold in
+every mode and corner (worst +0.7 ps), the ``ltx_`` output hold and
+capacitance pass there; setup at SS misses by 47.3 ps at 19 endpoints,
+clock slew at TT reads 102.8 ps at 13 pins and signal slew 0.520 ns at 40
+pins at SS; cclk skew is 136.3 ps and insertion 382.2 ps at SS, tclk in
+shift 151.2 and 420.8 ps. Power (186.3 mW) and IR drop (2.86%) are as in
+run 13. The round moves no port or pin; its clock
+insertion differs from run 13's by under 3 ps at each corner. The run's
+record gives the causes of the three worse figures.
+
 10. Release
 ===========
 

@@ -696,18 +696,23 @@ own reroute makes three things worse, read on the signed-off database:
    wire, 0.520 ns at its far pins). The round's slew repair put a BUFx16f
    (``wire31383``) beside the net's old BUFx16f driver, so the whole net
    was new and routed again across the miss table's block; the old net
-   read at most 0.379 ns.
+   read at most 0.379 ns. Read from the wires' encoding, the old net had
+   242 um of wire (52 on M2, 107 on M3, 70 on M4), the new one 276 um
+   (66 on M2, 75 on M3, 60 on M4, 75 on M5 to M7).
 3. **Clock slew.** The worst pins are those of
    ``u_miss.gen_entry[16].entry_clk_clone4`` (15 registers, 18.6 fF of
    wire, 113.0 ps at SS, 102.8 ps at TT), the leaf net of a clock gate
    that the round sized from ICGx4 to ICGx5 for clock slew (73.5 to 61.9
    ps at SS on the old wires); with the gate's new pins the net was routed
-   again and came out longer.
+   again. Its old wires ran 78 of their 90 um on M6 and M7, the new ones
+   59 of 93 um on M2 and M3 and 22 on M4, though the clock nets' layers
+   are M4 to M7 in the global route (``flow/config.tcl``). Why the
+   round's route put this clock net on the lower layers was not read.
 
 All three come from nets that the round lays anew inside the miss table's
 block (x 240 to 300 um, y 80 to 140 um), where the route detours. For the
 next round: judge the round's changed nets on a trial detailed route of
 that block, or give the repair a slew and setup margin there; split the
 scan enable net among several drivers instead of a repeater at its root;
-and keep a resized clock gate's leaf net on its old layers. None of these
-has run.
+and keep a rerouted clock net on the clock layers. None of these has
+run.

@@ -21,39 +21,39 @@ with fill (`6_final.def`): the bank field with its two interleaved RAM rows,
 the tag RAMs in the middle band, the queue RF in the west region and the
 response RFs in the east region.
 
-The design is **not signed off**. The latest sign-off is run 13's: `make
-signoff FLOW=build/flow13 SIGNOFF_FLAGS=--record` at commit 52b1650, with
-`THREADS=8`, `ROUTE_THREADS=10` and no ECO round, took run 13 (RTL b1dfa6a,
-routed with 0 router violations) through fill, GDS and the whole sign-off
-configuration. The verdict is **SIGNOFF FAIL**: 24 groups pass (drc, lvs,
-routing, grid, macros, placement, structure, equiv, gatesim, rtl, bench,
-coverage, mutants, power, ir, sdc, constrained, exceptions, corners,
-parasitics, goals among them); slack, clocks and electrical fail on the
-misses now listed in `signoff/pending`, and crossings failed on the entry for
-the lclk and pclk scan outputs, which named run 10's chain ends (renewed at
-152ec33; `signoff run --only crossings` on run 13 then passed). Of the own
-checks that `make signoff` runs next, utilization, SLVT share, scan shift,
-four-state reset and the OCC simulations pass, and the clock report fails
-on cclk skew at every corner, cclk insertion at the slow corner and tclk in
-shift and capture, so `make signoff` ends in failure. The hand-off views of
-run 13 were built and their checks passed in the same make.
-
-An ECO round that repairs on the extracted wires (`flow/eco.tcl`,
-`runs/r13_tree_repeaters.rst` sections 4 and 8 to 10) ran on a copy of run
-13 and was stopped in its detailed route each time; it has no sign-off. With the
-renewed crossing entry and the pending rows of a4e2867 and later, every
-item that failed in run 13's sign-off has a pending row, so its verdict
-would read OPEN rather than FAIL; that was reasoned from the report, not
-run. Release 1.1 (commit ac352f8) builds run 13 (Release section below). The RTL of run 13 is
-commit b1dfa6a (specification section 1). The runs are recorded in
-`runs/`, run 13 in `runs/r13_tree_repeaters.rst`.
+The design is **not signed off**. The latest sign-off is that of run 13
+with its ECO round: `make signoff FLOW=build/flow13e 'ECO_MODES=func
+shift' SIGNOFF_FLAGS=--record` at commit 8d568a7, with `THREADS=8` and
+`ROUTE_THREADS=10`, took run 13 (RTL b1dfa6a) through the ECO round that
+repairs on the extracted wires (`flow/eco.tcl`; its detailed route ended
+with 0 violations), fill, GDS and the whole sign-off configuration. The
+verdict is **SIGNOFF FAIL**: 25 groups pass (drc, lvs, routing, grid,
+macros, placement, structure, equiv, gatesim, rtl, bench, coverage,
+mutants, power, ir, sdc, constrained, exceptions, corners, parasitics,
+crossings, goals among them); slack fails on setup at SS and on three
+pending rows (hold, `ltx_` output hold, capacitance) that nothing failed
+under any more, electrical on signal slew, and clocks is open on clock
+slew. Those three rows are removed at 151487b. Hold in every mode, the
+`ltx_` output hold and capacitance now pass; setup, signal slew and clock
+slew stay open. Of the own checks that `make signoff` runs next,
+utilization, SLVT share, four-state reset, scan shift and the OCC
+simulations pass, and the clock report fails on cclk skew at every
+corner, cclk insertion at the slow corner and tclk in shift and capture,
+so `make signoff` ends in failure. Run 13's sign-off without the round
+(52b1650) is kept in the table below in brackets. Release 1.1 (commit
+ac352f8) builds run 13 without the round (Release section below). The RTL
+of run 13 is commit b1dfa6a (specification section 1). The runs are
+recorded in `runs/`, run 13 and its ECO rounds in
+`runs/r13_tree_repeaters.rst` (sections 4 and 8 to 12).
 
 ## Targets and results
 
 Every figure below names the run and commit that made it; the runs are
-described in `runs/`. Run 13's routed figures come from `make signoff` at
-52b1650 (sign-off command, `build/signoff/full`) or from the own checks
-that it ran; run 10's are in brackets where they help.
+described in `runs/`. The routed figures of "run 13 + ECO" come from `make
+signoff FLOW=build/flow13e 'ECO_MODES=func shift'` at 8d568a7 (sign-off
+command, `build/signoff/full`) or from the own checks that it ran; run
+13's own sign-off at 52b1650, without the round, is given in brackets
+where the round changed a figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -66,34 +66,34 @@ that it ran; run 10's are in brackets where they help.
 | Cells at synthesis | about 50,000 | 61,758 | run 13 sign-off, 52b1650 |
 | Starting utilization | 48% | 47.97% (core 338.04 x 241.65 um) | run 13, `make utilization` |
 | Die area | at most 84,211 um2 | 84,210 um2 | run 13 sign-off, 52b1650 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; crossings, slack, clocks, electrical fail | run 13, `make signoff`, 52b1650 |
-| Setup, routed, SS | no negative slack | -80.5 ps, 122 endpoints, 1.85 ns in all (run 10: -140.3 ps, 783, 37.9 ns) | run 13 sign-off, 52b1650 |
-| `attr_data` output setup, SS | no negative slack | pass (run 10: -4.9 ps, 8 endpoints) | run 13 sign-off, 52b1650 |
-| Hold, routed | no negative slack | func FF -6.3 ps, 7 endpoints; shift -48.2 ps FF, -39.2 TT, -29.7 SS, 18 endpoints at FF (run 10: -18.4 func, -43.1 shift) | run 13 sign-off, 52b1650 |
-| `ltx_` output hold, shift, FF | no negative slack | -9.5 ps, 20 endpoints (run 10: -4.2 ps, 8) | run 13 sign-off, 52b1650 |
-| cclk port register skew | 47.15 ps | pass, 26.4 ps at SS | run 13 sign-off, 52b1650 |
-| Clock slew, TT | 60 ps | 70.7 ps at 13 of 13,805 clock pins (run 10: 152.6 ps at 937) | run 13 sign-off, 52b1650 |
-| Signal slew | 0.32 ns | 83 pins over at SS, 76 at TT, 77 at FF, worst 0.379 ns (run 10: 286 at SS, 0.423 ns) | run 13 sign-off, 52b1650 |
-| Capacitance | Liberty limits | 1 pin, 23.51 fF against 23.04 fF | run 13 sign-off, 52b1650 |
-| Input buffers, clock tree from each port | every port buffered | pass (run 10: cclk had none) | run 13 sign-off, 52b1650 |
-| Crossings | every crossing listed | 2 scan outputs unlisted at 52b1650; pass with the renewed entry (`signoff run --only crossings`) | run 13, 152ec33 |
-| Skew, cclk / lclk / pclk, slow | 80 ps | 134.8 / 34.9 / 13.6 ps; registers alone 64.4 ps, RAM pins 244.6 to 334.2 ps against registers 315.0 to 379.4 (run 10: 161.1 / 23.4 / 21.9) | run 13, `scripts/clock_report.tcl`, `scripts/clock_sinks.tcl` |
-| Skew, cclk, typical / fast | 80 ps | 106.7 / 94.9 ps | run 13, `scripts/clock_report.tcl` |
-| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 379.4 / 175.0 / 115.5 ps (run 10: 459.1 / 158.5 / 117.7); cclk 308.8 typical, 273.8 fast | run 13, `scripts/clock_report.tcl` |
-| tclk in shift, slow | 80 ps skew, 350 ps insertion | 152.0 ps skew, 420.4 ps insertion | run 13, `scripts/clock_report.tcl` |
-| Detailed route | 0 violations | 0, eight passes, 2 h 31 min at 10 threads | run 13, 90bdfbe |
-| DRC, LVS, routing, IR | pass | pass; IR drop 2.86% (20.0 mV) | run 13 sign-off, 52b1650 |
-| Power on the bench workload | (recorded) | 186.3 mW, 155.0 mW of it in the RAMs | run 13 sign-off, 52b1650 |
-| Final utilization | (recorded) | 50.5%, 73,927 placed cells | run 13 sign-off, 52b1650 |
-| SLVT share of cells | at most 28% | 4.26% of 73,927 cells | run 13, `make vt_share` |
-| Hold buffers | as few as the skew allows | 2,422 func, 780 shift, 0 capture after the tree, 75 more on global routes (run 10: 795, 141, 196, and 2) | run 13, c039c79 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack and electrical fail, clocks open (run 13: 24 pass; crossings, slack, clocks, electrical fail) | run 13 + ECO, `make signoff`, 8d568a7 |
+| Setup, routed, SS | no negative slack | -47.3 ps, 19 endpoints, 0.347 ns in all (run 13: -80.5 ps, 122, 1.85 ns) | run 13 + ECO sign-off, 8d568a7 |
+| `attr_data` output setup, SS | no negative slack | pass (run 10: -4.9 ps, 8 endpoints) | run 13 + ECO sign-off, 8d568a7 |
+| Hold, routed | no negative slack | pass in every mode and corner, worst +0.7 ps (run 13: func FF -6.3 ps, 7 endpoints; shift -48.2 ps FF, -39.2 TT, -29.7 SS) | run 13 + ECO sign-off, 8d568a7 |
+| `ltx_` output hold, shift, FF | no negative slack | pass (run 13: -9.5 ps, 20 endpoints) | run 13 + ECO sign-off, 8d568a7 |
+| cclk port register skew | 47.15 ps | pass | run 13 + ECO sign-off, 8d568a7 |
+| Clock slew, TT | 60 ps | 102.8 ps at 13 of 13,805 clock pins, behind a clock gate that the round sized up and whose leaf net it routed again (run 13: 70.7 ps at 13) | run 13 + ECO sign-off, 8d568a7 |
+| Signal slew | 0.32 ns | 40 pins over at SS, 35 at TT, 32 at FF, worst 0.520 ns on a scan enable net that the round routed again (run 13: 83 at SS, 0.379 ns) | run 13 + ECO sign-off, 8d568a7 |
+| Capacitance | Liberty limits | pass (run 13: 1 pin, 23.51 fF against 23.04 fF) | run 13 + ECO sign-off, 8d568a7 |
+| Input buffers, clock tree from each port | every port buffered | pass (run 10: cclk had none) | run 13 + ECO sign-off, 8d568a7 |
+| Crossings | every crossing listed | pass (run 13 at 52b1650: 2 scan outputs unlisted, entry renewed at 152ec33) | run 13 + ECO sign-off, 8d568a7 |
+| Skew, cclk / lclk / pclk, slow | 80 ps | 136.3 / 34.8 / 13.6 ps (run 13: 134.8 / 34.9 / 13.6; there registers alone 64.4 ps, RAM pins 244.6 to 334.2 ps against registers 315.0 to 379.4) | run 13 + ECO, `scripts/clock_report.tcl`, 8d568a7 |
+| Skew, cclk, typical / fast | 80 ps | 107.7 / 95.8 ps (run 13: 106.7 / 94.9) | run 13 + ECO, `scripts/clock_report.tcl`, 8d568a7 |
+| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 382.2 / 174.9 / 115.5 ps (run 13: 379.4 / 175.0 / 115.5); cclk 310.9 typical, 275.8 fast | run 13 + ECO, `scripts/clock_report.tcl`, 8d568a7 |
+| tclk in shift, slow | 80 ps skew, 350 ps insertion | 151.2 ps skew, 420.8 ps insertion; capture 280.7 ps skew (run 13: 152.0 / 420.4) | run 13 + ECO, `scripts/clock_report.tcl`, 8d568a7 |
+| Detailed route | 0 violations | 0, eight passes, 2 h 31 min at 10 threads; the ECO round's route of 1,405 nets 0 after ten passes, 1 h 18 min | run 13, 90bdfbe; ECO round 8d568a7 |
+| DRC, LVS, routing, IR | pass | pass; IR drop 2.86% (20.0 mV) | run 13 + ECO sign-off, 8d568a7 |
+| Power on the bench workload | (recorded) | 186.3 mW, 155.0 mW of it in the RAMs, 11.0 mW in clock trees | run 13 + ECO sign-off, 8d568a7 |
+| Final utilization | (recorded) | 50.5%, 74,167 placed cells (run 13: 73,927) | run 13 + ECO sign-off, 8d568a7 |
+| SLVT share of cells | at most 28% | 4.40% of 74,167 cells (run 13: 4.26%) | run 13 + ECO, `make vt_share`, 8d568a7 |
+| Hold buffers | as few as the skew allows | 2,422 func, 780 shift, 0 capture after the tree, 75 more on global routes, and in the ECO round 38 func and 80 shift (run 10: 795, 141, 196, and 2) | run 13, c039c79; ECO round 8d568a7 |
 | Scan chains | at most 600 flip-flops, one domain | 26 chains, 53 to 562 | run 13 (`reports/scan_chains.txt`) |
-| Scan shift simulation, routed netlist | every chain shifts | pass, 26 chains, 818 shift cycles | run 13, `make scan_shift` |
-| Four-state reset check | no control output unknown | pass, 27,457 samples | run 13, `make reset_xcheck` |
-| Clock-controller simulations | two full-width pulses | pass, both controllers | run 13, `make occ` |
+| Scan shift simulation, routed netlist | every chain shifts | pass, 26 chains, 818 shift cycles | run 13 + ECO, `make scan_shift` in `make signoff`, 8d568a7 |
+| Four-state reset check | no control output unknown | pass, 27,457 samples | run 13 + ECO, `make reset_xcheck` in `make signoff`, 8d568a7 |
+| Clock-controller simulations | two full-width pulses | pass, both controllers | run 13 + ECO, `make occ` in `make signoff`, 8d568a7 |
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps | run 13, `make handoff_checks` in `make signoff`, 52b1650 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
-| CI time | about 20 minutes | 24 min 37 s (1,477 s) on the CI machine at 13f118d; 23 min 14 s (1,394 s) at fc2a909, 31 min 21 s at 90bdfbe | 13f118d |
+| CI time | about 20 minutes | 31 min 18 s (1,878 s) on the CI machine at 61d830b; 24 min 37 s (1,477 s) at 13f118d, 23 min 14 s (1,394 s) at fc2a909, 31 min 21 s at 90bdfbe | 61d830b |
 | Rebuild from a clean checkout | same results as the run | synthesis to the repair on global routes: every stage report identical to run 13's (`runs/r13_tree_repeaters.rst` section 11); the detailed route differs from run 13's by two track-assignment wires and two violations in its first pass, and had not ended | 323553c |
 | `make signoff` wall time | (recorded) | about 85 min from the routed database (fill and GDS 1 min, sign-off command 52 min, own checks and views 33 min), beside an ECO round | run 13, 52b1650 |
 
@@ -110,7 +110,9 @@ synthesis to GDS, with a fixed outline, pins from the pin order files in
 calibrated to extraction, a cclk tree built by script with an input buffer
 at each clock port, repair on global-route parasitics and an ECO stage that
 repairs on the extracted wires; a routed layout with 0 router violations,
-drc, lvs, routing and IR drop passing (run 13); `make signoff` to a
+drc, lvs, routing and IR drop passing (run 13, and run 13 with its ECO
+round); hold in every mode, `ltx_` output hold and capacitance (run 13
+with its ECO round); `make signoff` to a
 verdict; the own checks (scan shift, four-state reset, SLVT share, starting
 utilization, clock skew and insertion); the hand-off views, their checks
 and the integration notes (`make handoff`, `make handoff_checks`,
@@ -132,35 +134,30 @@ above. Its routed setup misses are those that repair on global routes did
 not see (-0.007 ps there, -80.5 ps extracted).
 
 Run 13's ECO round (`make eco FLOW=build/flow13e 'ECO_MODES=func shift'`,
-record sections 4 and 8 to 10) reads the extracted wires. Before its
-reroute it takes func setup from -80.5 to +0.1 ps (122 slew buffers, 92
-cells resized), func hold from -6.3 to +5.0 ps (38 delay cells), shift hold
-from -48.1 to +5.1 ps at FF (80 delay cells) and the clock pins of 8 clock
-gates from up to 90.0 to at most 68.0 ps at SS (sized up). Four causes of
-its slow, violation-laden reroute were found and fixed (846348e to
-1280b0c). In its latest attempt (323553c, section 10) the scan pin's net
-was taken off its wires first, and the first detailed route passed the
-point where DRT-1231 had come, then met it on another unchanged pin in its
-third pass; the retry's route came down to 881 violations after five
-passes, of which 328, between the rails and the cclk trunk nets, stayed the
-same in every pass. The one read is the trunk rule's doubled spacing held
-against a cell's own drawn pin, which run 13's own route did not flag (why
-the database read back differs was inferred, not read), so the round now
-drops the rule on trunk nets that keep their wires and takes both DRT-1231
-nets off their wires first; that has not run. The round has no figures
-after its reroute and no sign-off.
+record sections 4 and 8 to 12) reads the extracted wires, repairs slew,
+capacitance, clock-gate slew, setup by sizing and hold in func and shift,
+and routes the changed nets again. Its detailed route ended with 0
+violations at 8d568a7, after the causes of the earlier attempts were read
+and fixed one by one: DRT-1231 on unchanged pins (their nets lose their
+wires first), 328 trunk-rule markers on the database read back (the rule
+is dropped on trunk nets that keep their wires) and 35 shorts on Metal2
+under resized clock gates (kept nets whose wires cross a changed cell are
+routed again). Its sign-off closes hold in every mode, the `ltx_` output
+hold and capacitance, and cuts setup from -80.5 ps at 122 endpoints to
+-47.3 ps at 19. The nets that it routes again inside the miss table's
+block come out longer than their global routes, which makes signal slew
+(0.520 ns on one scan enable net) and clock slew (102.8 ps behind one
+resized gate) worse than run 13's; record section 12 reads each case.
 
-Open (`signoff/pending`): setup at SS on long signal wires in the miss
-table; hold in func on the intake queue RAM's write data and in shift on
-synchronizer first stages, where tclk reaches the lclk launch about 200 ps
-before the cclk capture; `ltx_` output hold in shift; clock slew at 13 leaf
-pins; signal slew at 83 pins, the worst on the scan enable pins of clock
-gate copies; one capacitance miss; cclk skew (the RAM clock pins against
-the registers) and insertion at SS, and tclk in shift; the ECO round's
-detailed route, not ended (DRT-1231 on unchanged pins and 328 trunk-rule
-markers that no pass cleared); CI time (24 min 37 s against an aim of about
-20, of which global placement takes about 13 minutes); `make signoff` from
-a clean checkout, run to the repair on global routes only. The two mutants that the bench cannot catch at the
+Open (`signoff/pending`): setup at SS on nets that the ECO round routed
+again in the miss table (-47.3 ps, 19 endpoints); clock slew at 13 leaf
+pins behind a resized clock gate; signal slew at 40 pins, 27 of them the
+scan enable pins of miss-table clock gates on one rerouted net; cclk skew
+(the RAM clock pins against the registers) and insertion at SS, and tclk
+in shift and capture; CI time (1,878 s on the CI machine at 61d830b,
+against an aim of about 20 minutes, of which global placement takes about
+13); `make signoff` from a clean checkout, run to the repair on global
+routes only. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
 
@@ -254,7 +251,7 @@ estimates, in 32 min 19 s at four threads beside a ten-thread detailed
 route (synthesis to the power grid 10 minutes, the global stage with its
 timing 18, the checks of the placed design 5). The CI machine passed
 commit 90bdfbe in 1,881 s (31 min 21 s), fc2a909 in 1,394 s and 13f118d
-in 1,477 s (24 min 37 s). The aim of 20 minutes is still missed. In the
+in 1,477 s (24 min 37 s) and 61d830b in 1,878 s (31 min 18 s). The aim of 20 minutes is still missed. In the
 clean rebuild at 323553c (8 threads, beside a ten-thread route) synthesis
 took 3 min 36 s, scan to the power grid 3 min 30 s, and the global stage
 15 min 16 s, of which the timing-driven global placement session took
