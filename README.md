@@ -39,7 +39,12 @@ slew stay open. Of the own checks that `make signoff` runs next,
 utilization, SLVT share, four-state reset, scan shift and the OCC
 simulations pass, and the clock report fails on cclk skew at every
 corner, cclk insertion at the slow corner and tclk in shift and capture,
-so `make signoff` ends in failure. Run 13's sign-off without the round
+so `make signoff` ends in failure. The hand-off views were built in the
+same make and their checks passed. With the pending rows of 151487b,
+`signoff run signoff/berwick_pac.toml -D flow=build/flow13e --only
+slack,electrical,clocks` reads slack and electrical OPEN (each on its
+pending row); so the whole verdict would read OPEN rather than FAIL, which
+is reasoned from these groups, not run. Run 13's sign-off without the round
 (52b1650) is kept in the table below in brackets. Release 1.1 (commit
 ac352f8) builds run 13 without the round (Release section below). The RTL
 of run 13 is commit b1dfa6a (specification section 1). The runs are
@@ -91,13 +96,14 @@ where the round changed a figure.
 | Scan shift simulation, routed netlist | every chain shifts | pass, 26 chains, 818 shift cycles | run 13 + ECO, `make scan_shift` in `make signoff`, 8d568a7 |
 | Four-state reset check | no control output unknown | pass, 27,457 samples | run 13 + ECO, `make reset_xcheck` in `make signoff`, 8d568a7 |
 | Clock-controller simulations | two full-width pulses | pass, both controllers | run 13 + ECO, `make occ` in `make signoff`, 8d568a7 |
-| Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps | run 13, `make handoff_checks` in `make signoff`, 52b1650 |
+| Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps (the same on run 13) | run 13 + ECO, `make handoff_checks` in `make signoff`, 8d568a7 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
 | CI time | about 20 minutes | 31 min 18 s (1,878 s) on the CI machine at 61d830b; 24 min 37 s (1,477 s) at 13f118d, 23 min 14 s (1,394 s) at fc2a909, 31 min 21 s at 90bdfbe | 61d830b |
 | Rebuild from a clean checkout | same results as the run | synthesis to the repair on global routes: every stage report identical to run 13's (`runs/r13_tree_repeaters.rst` section 11); the detailed route differs from run 13's by two track-assignment wires and two violations in its first pass, and had not ended | 323553c |
-| `make signoff` wall time | (recorded) | about 85 min from the routed database (fill and GDS 1 min, sign-off command 52 min, own checks and views 33 min), beside an ECO round | run 13, 52b1650 |
+| `make signoff` wall time | (recorded) | 78 min from the ECO round's database (fill, GDS and timing 4 min, sign-off command 42 min, own checks and views 32 min); run 13: about 85 min beside an ECO round | run 13 + ECO, 8d568a7 |
 
-`runs/signoff.csv` holds run 13's figures, recorded by its `make signoff`.
+`runs/signoff.csv` holds the figures of run 13 with its ECO round,
+recorded by its `make signoff` at 8d568a7.
 Routed figures of each run are in `runs/runs.rst`.
 
 ## Closed and open
@@ -172,6 +178,15 @@ e020f0b, run 10) is superseded: run 13 misses less on setup, clock slew,
 signal slew, output setup, the clock tree from each port and the input
 buffers, and more on hold in shift, `ltx_` output hold and one capacitance
 pin.
+
+Run 13 with its ECO round, signed off at 8d568a7 after release 1.1, is
+not released. Against release 1.1 it meets hold in every mode, the `ltx_`
+output hold and capacitance, and misses less on setup (19 endpoints
+against 122), but more on signal slew (0.520 ns against 0.379 ns, though
+at 40 pins against 83) and clock slew (102.8 ps against 70.7 ps). Its
+hand-off views, built by the same `make signoff` into
+`build/flow13e/handoff`, passed their checks. A release from it waits for
+the round's slew fixes and for a rebuild from a clean checkout.
 
 The hand-off views of release 1.1 were built by `make handoff` within run
 13's `make signoff` at 52b1650 into `build/flow13/handoff` (none is
