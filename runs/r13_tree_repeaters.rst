@@ -716,3 +716,21 @@ that block, or give the repair a slew and setup margin there; split the
 scan enable net among several drivers instead of a repeater at its root;
 and keep a rerouted clock net on the clock layers. None of these has
 run.
+
+
+13. ECO round with resistance-aware layers
+==========================================
+
+The repair on global routes runs the global router with
+``-resistance_aware`` (``flow/grepair.tcl``), so that long nets take the
+upper layers; the ECO round's incremental global route did not, and the
+nets that it routed again went to the lower layers (section 12). At
+bd06d62 both of the round's ``global_route`` calls carry the flag (the
+Tcl procedure sets the flag before it starts or ends the incremental
+mode, as read in ``info body global_route``). ``make eco FLOW=build/flow13f
+'ECO_MODES=func shift' ROUTE_THREADS=10`` started at 10:58 in a copy of
+run 13's folder up to its route, so that the signed-off database of
+section 12 in ``build/flow13e`` stays. Its func repair gave section 9's
+figures again (setup +0.1 ps at SS, hold +5.0 ps at FF before the
+reroute). The round had not ended when this record was written; it has no
+figures after its reroute and no sign-off.
