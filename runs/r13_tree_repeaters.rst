@@ -732,5 +732,22 @@ mode, as read in ``info body global_route``). ``make eco FLOW=build/flow13f
 run 13's folder up to its route, so that the signed-off database of
 section 12 in ``build/flow13e`` stays. Its func repair gave section 9's
 figures again (setup +0.1 ps at SS, hold +5.0 ps at FF before the
-reroute). The round had not ended when this record was written; it has no
-figures after its reroute and no sign-off.
+reroute). The new guides of three nets of section 12, read on the func
+round's ``6_eco.odb`` (summed extent of the guides per layer, in um)
+against those of 8d568a7's routed database:
+
+==============================================  ================================  ================================
+Net                                             8d568a7                           bd06d62, func round
+==============================================  ================================  ================================
+``u_miss.gen_entry[16].entry_clk_clone4``       M2 56, M3 46, M4 12, M5 9         M2 9, M3 9, M4 9, M5 14, M6 62,
+(clock leaf net)                                                                  M7 48
+``net31359`` (scan enable, 49 loads)            M2 147, M3 93, M4 63, M5 75,      M2 211, M3 190, M4 97, M5 104,
+                                                M6 22, M7 3                       M6 42, M7 19
+``net31437`` (on the worst setup path)          M2 7, M3 9, M4 5, M5 18, M6 19,   M2 1 to M5 1, M6 7, M7 38
+                                                M7 23
+==============================================  ================================  ================================
+
+The clock leaf net and the setup path's net now have their guides on M6
+and M7; the scan enable net has guides on every layer, more than before.
+The round had not ended when this record was written; it has no figures
+after its reroute and no sign-off, and the end of this work stops it.
