@@ -42,9 +42,10 @@ corner, cclk insertion at the slow corner and tclk in shift and capture,
 so `make signoff` ends in failure. The hand-off views were built in the
 same make and their checks passed. With the pending rows of 151487b,
 `signoff run signoff/berwick_pac.toml -D flow=build/flow13e --only
-slack,electrical,clocks` reads slack and electrical OPEN (each on its
-pending row); so the whole verdict would read OPEN rather than FAIL, which
-is reasoned from these groups, not run. Run 13's sign-off without the round
+slack,electrical,clocks --out build/signoff/recheck` reads all three
+OPEN, each on its pending row (SIGNOFF PARTIAL, since the other groups
+were not run); so the whole verdict would read OPEN rather than FAIL,
+which is reasoned from these groups and the full run, not run whole. Run 13's sign-off without the round
 (52b1650) is kept in the table below in brackets. Release 1.1 (commit
 ac352f8) builds run 13 without the round (Release section below). The RTL
 of run 13 is commit b1dfa6a (specification section 1). The runs are
