@@ -155,6 +155,10 @@ hold and capacitance, and cuts setup from -80.5 ps at 122 endpoints to
 block come out longer than their global routes, which makes signal slew
 (0.520 ns on one scan enable net) and clock slew (102.8 ps behind one
 resized gate) worse than run 13's; record section 12 reads each case.
+The round's incremental global route lacked the resistance-aware layer
+assignment of the repair on global routes; bd06d62 adds it (record
+section 13: the rerouted clock leaf net's guides move to M6 and M7), and
+its route and sign-off have not run to the end.
 
 Open (`signoff/pending`): setup at SS on nets that the ECO round routed
 again in the miss table (-47.3 ps, 19 endpoints); clock slew at 13 leaf
