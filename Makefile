@@ -124,11 +124,12 @@ GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [con
 # ECO_MODES lists the modes of ECO rounds on the routed database, for
 # example "func shift". Each round repairs on the extracted wires; the
 # round of the last mode routes every round's changes in detail, which
-# needs about 34 GB at this size and a first pass of about 40 minutes. By
-# default the routed database passes through unchanged, as in releases 1.0 and 1.1.
+# needs about 36 GB at this size and about 1 h 20 min. The default runs
+# the func round, then the shift round, which routes both; ECO_MODES= (empty)
+# passes the routed database through unchanged, as in releases 1.0 and 1.1.
 # The list is part of the stage's hash, so a change of it runs the stage
 # again.
-ECO_MODES ?=
+ECO_MODES ?= func shift
 
 eco: route
 	$(call stage,eco,$(FLOW)/route.hash flow/eco.tcl flow/extract.tcl flow/parasitics.tcl $(COMMON) <(echo ECO_MODES=$(ECO_MODES)),\
