@@ -78,10 +78,14 @@ define timing
 	cat $(FLOW)/reports/timing_$(1)_*.txt
 endef
 
+# CI runs GLOBAL_SCRIPT=flow/global_ci.tcl, which places without the timing
+# driver. The script joins the stage's hash only when it is not global.tcl.
+GLOBAL_SCRIPT ?= flow/global.tcl
+
 global: pdn
-	$(call stage,global,$(FLOW)/pdn.hash flow/global.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/parasitics.tcl \
-	  flow/constrained.tcl constraints/*.sdc $(COMMON),\
-	  $(OPENROAD) flow/global.tcl > $(FLOW)/global.log 2>&1 && \
+	$(call stage,global,$(FLOW)/pdn.hash flow/global.tcl $(filter-out flow/global.tcl,$(GLOBAL_SCRIPT)) \
+	  flow/scan_stitch.tcl flow/report_timing.tcl flow/parasitics.tcl flow/constrained.tcl constraints/*.sdc $(COMMON),\
+	  $(OPENROAD) $(GLOBAL_SCRIPT) > $(FLOW)/global.log 2>&1 && \
 	  $(call timing,4_global) && \
 	  tclsh flow/constrained.tcl $(FLOW)/reports 4_global $(MODES),Scan|Placement)
 
