@@ -99,7 +99,7 @@ where the round changed a figure.
 | Clock-controller simulations | two full-width pulses | pass, both controllers | run 13 + ECO, `make occ` in `make signoff`, 8d568a7 |
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps (the same on run 13) | run 13 + ECO, `make handoff_checks` in `make signoff`, 8d568a7 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
-| CI time | about 20 minutes | 31 min 18 s (1,878 s) on the CI machine at 61d830b; 24 min 37 s (1,477 s) at 13f118d, 23 min 14 s (1,394 s) at fc2a909, 31 min 21 s at 90bdfbe | 61d830b |
+| CI time | about 20 minutes | with the timing-driven global placement 26 min 56 s (1,616 s) on the CI machine at f99043b, 1,394 s to 1,878 s at four earlier commits; from 4a695d2 CI places without the timing driver, whose global stage took 4 min 24 s on this machine instead of about 15 min; the CI machine's time is not known yet | f99043b; 4a695d2 |
 | Rebuild from a clean checkout | same results as the run | synthesis to the repair on global routes: every stage report identical to run 13's (`runs/r13_tree_repeaters.rst` section 11); the detailed route differs from run 13's by two track-assignment wires and two violations in its first pass, and had not ended | 323553c |
 | `make signoff` wall time | (recorded) | 78 min from the ECO round's database (fill, GDS and timing 4 min, sign-off command 42 min, own checks and views 32 min); run 13: about 85 min beside an ECO round | run 13 + ECO, 8d568a7 |
 
@@ -165,9 +165,9 @@ again in the miss table (-47.3 ps, 19 endpoints); clock slew at 13 leaf
 pins behind a resized clock gate; signal slew at 40 pins, 27 of them the
 scan enable pins of miss-table clock gates on one rerouted net; cclk skew
 (the RAM clock pins against the registers) and insertion at SS, and tclk
-in shift and capture; CI time (1,878 s on the CI machine at 61d830b,
-against an aim of about 20 minutes, of which global placement takes about
-13); `make signoff` from a clean checkout, run to the repair on global
+in shift and capture; CI time (1,616 s on the CI machine at f99043b against an aim of about
+20 minutes; from 4a695d2 CI places without the timing driver, whose time
+on the CI machine is not known yet); `make signoff` from a clean checkout, run to the repair on global
 routes only. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
@@ -254,33 +254,29 @@ bash .ci/run
 
 It runs `signoff run signoff/berwick_pac.toml --only
 lock,design,bench,coverage,mutants` and the four-state reset check beside
-the flow through global placement (`make global`: synthesis, scan,
-floorplan, power grid, global placement, scan stitching and tie cells, with
-the timing of each mode and the check for unconstrained endpoints). On that
-database it then runs the early sign-off, the floorplan check (outline,
-utilization, macros, keep-outs, pins against `pins/`, chains, layers), the
-starting utilization and the scan shift simulation side by side. At commit
-b189e4e it took 24 min 51 s on this machine with `THREADS=4`, while a
-ten-thread route stage shared the cores; synthesis to the power grid took
-8 minutes, the global stage with its timing reports 14, and the checks of the
-placed design 6. Run one after the other at commits
-68ccfba and b10b740, the same steps took 2,469 s and 2,646 s. At commit
-e3d1613 CI passed in 30 min 24 s, again at four threads, beside a six-thread
-detailed route, and at d3ddd9f, with the assembler change and calibrated
-estimates, in 32 min 19 s at four threads beside a ten-thread detailed
-route (synthesis to the power grid 10 minutes, the global stage with its
-timing 18, the checks of the placed design 5). The CI machine passed
-commit 90bdfbe in 1,881 s (31 min 21 s), fc2a909 in 1,394 s and 13f118d
-in 1,477 s (24 min 37 s) and 61d830b in 1,878 s (31 min 18 s). The aim of 20 minutes is still missed. In the
-clean rebuild at 323553c (8 threads, beside a ten-thread route) synthesis
-took 3 min 36 s, scan to the power grid 3 min 30 s, and the global stage
-15 min 16 s, of which the timing-driven global placement session took
-13 min 23 s and the timing of the three modes 1 min 50 s. The checks of
-the placed design took 169 s (early sign-off), 119 s (scan shift) and 40 s
-(floorplan) one by one on run 13's placement, and the sources, bench,
-coverage and mutants 481 s, which CI runs beside the flow (all measured
-beside a ten-thread detailed route). The global placement is thus the
-largest share of the time that CI waits for.
+the flow through global placement (`make global
+GLOBAL_SCRIPT=flow/global_ci.tcl`: synthesis, scan, floorplan, power grid,
+global placement, scan stitching and tie cells, with the timing of each
+mode and the check for unconstrained endpoints). On that database it then
+runs the early sign-off, the floorplan check (outline, utilization,
+macros, keep-outs, pins against `pins/`, chains, layers), the starting
+utilization and the scan shift simulation side by side.
+
+CI places without the timing driver. `flow/global_ci.tcl` runs
+`flow/global.tcl` with the `-timing_driven` option of global placement
+dropped, so its database has the same cells, chains and ties as the
+flow's but no repair during placement, and its slack reports read far
+worse (func SS setup -1,369 ps). None of CI's checks judge slack, and the
+timing driver took about 13 of the stage's 15 minutes. `make signoff`
+keeps the timing-driven placement; the stage's hash is unchanged for it.
+At 4a695d2, with four threads beside a ten-thread detailed route, the
+global stage took 4 min 24 s (15 min 16 s with the timing driver at eight
+threads in the clean rebuild at 323553c), the early sign-off 237 s, the
+scan shift simulation 184 s and the floorplan check 62 s, and every check
+passed. Synthesis to the power grid takes about 7 minutes. The CI machine
+took between 1,394 s and 1,878 s with the timing driver (90bdfbe, fc2a909,
+13f118d, 61d830b, f99043b at 1,616 s); its time at 4a695d2 or later is not
+known yet.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the
 sign-off command on every group, mode and corner, and then the own checks
