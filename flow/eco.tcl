@@ -84,13 +84,11 @@ proc slack_line {label} {
 # threshold-voltage swaps, which keep every wire's ends.
 set report [open $reports/eco_$mode.txt w]
 set held {test_mode tclk}
-# The repair on global routes assigns layers by wire resistance
-# (flow/grepair.tcl), so that long nets take the upper layers. The round's
-# global router does so too: without it, the nets that run 13's round
-# routed again ran on the lower layers (a clock gate's leaf net 59 of 93 um
-# on M2 and M3, where its old wires ran 78 of 90 um on M6 and M7), and
-# their slew and delay came out worse than the repair had judged.
-global_route -start_incremental -resistance_aware
+# The round's global router assigns layers without -resistance_aware. With
+# it (run 14), a rerouted clock leaf net went back to M6 and M7, but the
+# 49-load scan enable net of the miss table's clock gates grew from 276 to
+# 358 um, and setup and signal slew came out far worse.
+global_route -start_incremental
 eco_parasitics $build_dir/$input.odb $build_dir/$input.spef
 puts $report [slack_line "$mode, before repair:"]
 
@@ -273,7 +271,7 @@ global_connect
 # The global router routes again only the nets that the repair changed; the
 # detailed router keeps every net that still has its wires and routes the
 # rest.
-global_route -end_incremental -allow_congestion -resistance_aware
+global_route -end_incremental -allow_congestion
 if {!$route} {
   save_checkpoint 6_eco
   set handle [open $build_dir/6_eco.changed w]
