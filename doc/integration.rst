@@ -357,6 +357,17 @@ run 13. The round moves no port or pin; its clock
 insertion differs from run 13's by under 3 ps at each corner. The run's
 record gives the causes of the three worse figures.
 
+The first ``make signoff`` from a clean checkout, run 14 at ``9210b2e``,
+built run 13's design again with the ECO round by default and with
+resistance-aware layers in the round's global route. It gave SIGNOFF FAIL
+with 25 checks passing: setup at SS misses by 154.8 ps at 58 endpoints,
+the ``ltx_`` outputs in shift miss hold by up to 3.8 ps at FF (9
+endpoints), signal slew reads 0.887 ns at 120 pins at SS and clock slew
+67.6 ps at 15 pins at TT; cclk skew is 140.4 ps and insertion 387.2 ps at
+SS, tclk in shift 150.3 and 420.8 ps. Power and IR drop are as in run 13.
+It is not released, and the round runs without those layers again from
+``7727558``.
+
 10. Release
 ===========
 
@@ -371,4 +382,6 @@ built run 13 and writes the views again. A rebuild of run 13 from a clean
 checkout gave the same reports as run 13 from synthesis to the repair on
 global routes. Its detailed route departs from run 13's by two wires in
 track assignment, so the figures of a rebuild will differ a little; that
-route and its sign-off had not ended when this release was made. Release 1.0 (commit ``e020f0b``, run 10) is superseded.
+route and its sign-off had not ended when this release was made. From
+``9210b2e`` on, the default settings run the ECO round; at the release
+commit they do not. Release 1.0 (commit ``e020f0b``, run 10) is superseded.

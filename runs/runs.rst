@@ -30,7 +30,10 @@ DRC there is the router's count after the fourth pass. ECO route 2 is the
 round at 8897100 (record section 12), stopped in its eleventh pass with 35
 violations; ECO route 3 is the round at 8d568a7, whose route ended at 0,
 and its row is its sign-off's (setup func at SS, worst hold over all
-modes).
+modes). Run 14 is ``make signoff`` from a clean checkout at 9210b2e; its
+detailed-route row is the ECO round's timing before its repair (func), and
+its ECO-route row is its sign-off's, whose worst hold is that of the
+``ltx_`` outputs in shift at FF.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -68,6 +71,8 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 13   b1dfa6a   ECO route        stopped     \-          \-         \-              881    9,744      r13_tree_repeaters.rst
 13   b1dfa6a   ECO route 2      stopped     \-          \-         \-              35     9,744      r13_tree_repeaters.rst
 13   b1dfa6a   ECO route 3      -47.3       -0.347      +0.7       8               0      9,744      r13_tree_repeaters.rst
+14   b1dfa6a   detailed route   -83.0       \-          -6.3       8               0      9,744      r14_clean_rebuild.rst
+14   b1dfa6a   ECO route        -154.8      -2.72       -3.8       8               0      9,744      r14_clean_rebuild.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew

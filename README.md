@@ -52,6 +52,16 @@ of run 13 is commit b1dfa6a (specification section 1). The runs are
 recorded in `runs/`, run 13 and its ECO rounds in
 `runs/r13_tree_repeaters.rst` (sections 4 and 8 to 12).
 
+The latest `make signoff`, and the first from a clean checkout, is run 14
+at 9210b2e (`runs/r14_clean_rebuild.rst`): an empty build folder, the
+default settings and the ECO round with resistance-aware layers. It gave
+**SIGNOFF FAIL** with 25 groups passing; slack fails on setup (-154.8 ps,
+58 endpoints) and on the `ltx_` output hold in shift (-3.8 ps, 9
+endpoints), record fails on setup against 8d568a7's figure, electrical is
+open on signal slew (0.887 ns, 120 pins) and clocks on clock slew (67.6
+ps, 15 pins). It misses more than 8d568a7's round, whose figures stay the
+best in the table below; 7727558 takes the layers out of the round again.
+
 ## Targets and results
 
 Every figure below names the run and commit that made it; the runs are
@@ -100,7 +110,7 @@ where the round changed a figure.
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps (the same on run 13) | run 13 + ECO, `make handoff_checks` in `make signoff`, 8d568a7 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
 | CI time | about 20 minutes | with the timing-driven global placement 26 min 56 s (1,616 s) on the CI machine at f99043b, 1,394 s to 1,878 s at four earlier commits; from 4a695d2 CI places without the timing driver, whose global stage took 4 min 24 s on this machine instead of about 15 min; the CI machine's time is not known yet | f99043b; 4a695d2 |
-| Rebuild from a clean checkout | same results as the run | synthesis to the repair on global routes: every stage report identical to run 13's (`runs/r13_tree_repeaters.rst` section 11); the detailed route differs from run 13's by two track-assignment wires and two violations in its first pass, and had not ended | 323553c |
+| Rebuild from a clean checkout | SIGNOFF PASS | run 14, `make signoff` from an empty build folder: synthesis to the repair on global routes identical to run 13; SIGNOFF FAIL, 25 pass; setup -154.8 ps at 58 endpoints, `ltx_` output hold -3.8 ps at 9, signal slew 0.887 ns at 120 pins, clock slew 67.6 ps at 15 pins (TT) | run 14, 9210b2e |
 | `make signoff` wall time | (recorded) | 78 min from the ECO round's database (fill, GDS and timing 4 min, sign-off command 42 min, own checks and views 32 min); run 13: about 85 min beside an ECO round | run 13 + ECO, 8d568a7 |
 
 `runs/signoff.csv` holds the figures of run 13 with its ECO round,
@@ -156,19 +166,33 @@ block come out longer than their global routes, which makes signal slew
 (0.520 ns on one scan enable net) and clock slew (102.8 ps behind one
 resized gate) worse than run 13's; record section 12 reads each case.
 The round's incremental global route lacked the resistance-aware layer
-assignment of the repair on global routes; bd06d62 adds it (record
-section 13: the rerouted clock leaf net's guides move to M6 and M7), and
-its route and sign-off have not run to the end.
+assignment of the repair on global routes; bd06d62 added it (record
+section 13).
 
-Open (`signoff/pending`): setup at SS on nets that the ECO round routed
-again in the miss table (-47.3 ps, 19 endpoints); clock slew at 13 leaf
-pins behind a resized clock gate; signal slew at 40 pins, 27 of them the
-scan enable pins of miss-table clock gates on one rerouted net; cclk skew
-(the RAM clock pins against the registers) and insertion at SS, and tclk
-in shift and capture; CI time (1,616 s on the CI machine at f99043b against an aim of about
+Run 14 (`runs/r14_clean_rebuild.rst`) is `make signoff` from a clean
+checkout at 9210b2e, the first with the ECO round by default and the
+resistance-aware layers in it. Its detailed route and the round's route
+ended with 0 violations, and its sign-off gave SIGNOFF FAIL: the layers
+put the resized clock gate's leaf net back on M6 and M7 (clock slew 67.6
+ps at 15 pins against 102.8 ps), but the 49-load scan enable net grew to
+358 um (signal slew 0.887 ns at 120 pins) and setup fell to -154.8 ps at
+58 endpoints, through the round's new buffers; the round's reroute also
+took the `ltx_` output hold to -3.8 ps at 9 endpoints. At 7727558 the
+round runs without the resistance-aware layers again, as at 8d568a7.
+
+Open (`signoff/pending`, best figure first, run 14's after it): setup at
+SS on nets that the ECO round routed again in the miss table (-47.3 ps,
+19 endpoints at 8d568a7; -154.8 ps, 58 endpoints in run 14); the `ltx_`
+output hold in shift (pass at 8d568a7; -3.8 ps, 9 endpoints in run 14);
+clock slew on miss-table leaf nets (67.6 ps at 15 pins in run 14; 102.8
+ps at 13 at 8d568a7); signal slew, most of it the scan enable pins of
+miss-table clock gates on one rerouted net (0.520 ns at 40 pins at
+8d568a7; 0.887 ns at 120 in run 14); cclk skew (the RAM clock pins
+against the registers) and insertion at SS, and tclk in shift and
+capture; CI time (1,616 s on the CI machine at f99043b against an aim of about
 20 minutes; from 4a695d2 CI places without the timing driver, whose time
-on the CI machine is not known yet); `make signoff` from a clean checkout, run to the repair on global
-routes only. The two mutants that the bench cannot catch at the
+on the CI machine is not known yet); `make signoff` from a clean checkout ran whole (run 14) and ended in
+SIGNOFF FAIL, so a signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
 
@@ -192,6 +216,17 @@ at 40 pins against 83) and clock slew (102.8 ps against 70.7 ps). Its
 hand-off views, built by the same `make signoff` into
 `build/flow13e/handoff`, passed their checks. A release from it waits for
 the round's slew fixes and for a rebuild from a clean checkout.
+
+Run 14, the first `make signoff` from a clean checkout (9210b2e), is not
+released either: against release 1.1 it meets hold in every register
+endpoint, the capacitance limit and clock slew better (67.6 ps against
+70.7 ps), but misses setup by more (-154.8 ps against -80.5 ps), signal
+slew by more (0.887 ns at 120 pins against 0.379 ns at 83) and still the
+`ltx_` output hold (-3.8 ps against -9.5 ps). Its hand-off views were
+built from the clean checkout by the same `make signoff`, and their checks
+are in the run's record. The ECO round of 7727558 (without
+resistance-aware layers, as at 8d568a7) is running on run 14's routed
+database in `build/flow14r`.
 
 The hand-off views of release 1.1 were built by `make handoff` within run
 13's `make signoff` at 52b1650 into `build/flow13/handoff` (none is
