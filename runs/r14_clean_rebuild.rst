@@ -153,3 +153,27 @@ skew and 5 ps of insertion over 8d568a7 come from was not read. Starting utiliza
 Reset (27,457 samples), scan shift (26 chains, 818 cycles) and both OCC
 simulations pass. ``runs/r14_final.png`` is the layout of the final
 database with fill, drawn by ``flow/layout_image.py``.
+
+``make handoff`` and ``make handoff_checks`` then built the hand-off views
+from the clean build into its ``build/flow/handoff`` and checked them: the
+LEF check found all 2,122 signal pins on the side, layer and offset of
+``pins/`` (4 orders), the supplies on M9 and M1 to M7 obstructed clear of
+the pins; the model check passed in func, shift and capture at SS, TT and
+FF, 64 arcs of 48 ports within 2 ps, worst 1.13 ps at SS
+(``apb_prdata[19]``). ``make signoff`` ended at 17:43 with status 2, since
+the sign-off command and the clock report failed; from 11:56 it took 5 h
+48 min (route 2 h 51 min, ECO round 1 h 40 min, finish 4 min, sign-off
+command 42 min, own checks and views 30 min), after 1 h 39 min for
+synthesis to the repair on global routes.
+
+6. Next
+=======
+
+``make eco FLOW=build/flow14r ROUTE_THREADS=10`` at ``7727558`` started at
+17:13 on a copy of run 14's folder up to its route, to give 8d568a7's
+round on run 14's wires; it had not ended when this record was written,
+and its sign-off has not run. Beyond it, the round needs a hold margin
+that covers its own reroute (6.6 ps here, 4.3 ps at 8d568a7) or a hold
+repair after its route, and the scan enable net of the miss table's clock
+gates needs its loads split among several drivers instead of a repeater
+at its root. None of these has run.

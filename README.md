@@ -111,7 +111,7 @@ where the round changed a figure.
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
 | CI time | about 20 minutes | with the timing-driven global placement 26 min 56 s (1,616 s) on the CI machine at f99043b, 1,394 s to 1,878 s at four earlier commits; from 4a695d2 CI places without the timing driver, whose global stage took 4 min 24 s on this machine instead of about 15 min; the CI machine's time is not known yet | f99043b; 4a695d2 |
 | Rebuild from a clean checkout | SIGNOFF PASS | run 14, `make signoff` from an empty build folder: synthesis to the repair on global routes identical to run 13; SIGNOFF FAIL, 25 pass; setup -154.8 ps at 58 endpoints, `ltx_` output hold -3.8 ps at 9, signal slew 0.887 ns at 120 pins, clock slew 67.6 ps at 15 pins (TT) | run 14, 9210b2e |
-| `make signoff` wall time | (recorded) | 78 min from the ECO round's database (fill, GDS and timing 4 min, sign-off command 42 min, own checks and views 32 min); run 13: about 85 min beside an ECO round | run 13 + ECO, 8d568a7 |
+| `make signoff` wall time | (recorded) | 5 h 48 min from an empty route stage in run 14 (route 2 h 51 min, ECO round 1 h 40 min, finish 4 min, sign-off command 42 min, own checks and views 30 min), after 1 h 39 min for synthesis to the repair on global routes; 78 min from the ECO round's database at 8d568a7 | run 14, 9210b2e; run 13 + ECO, 8d568a7 |
 
 `runs/signoff.csv` holds the figures of run 13 with its ECO round,
 recorded by its `make signoff` at 8d568a7.
@@ -223,8 +223,9 @@ endpoint, the capacitance limit and clock slew better (67.6 ps against
 70.7 ps), but misses setup by more (-154.8 ps against -80.5 ps), signal
 slew by more (0.887 ns at 120 pins against 0.379 ns at 83) and still the
 `ltx_` output hold (-3.8 ps against -9.5 ps). Its hand-off views were
-built from the clean checkout by the same `make signoff`, and their checks
-are in the run's record. The ECO round of 7727558 (without
+built from the clean checkout by the same `make signoff` and passed their
+checks (LEF: 2,122 pins; model: 64 arcs of 48 ports within 2 ps in all 9
+mode and corner pairs, worst 1.13 ps). The ECO round of 7727558 (without
 resistance-aware layers, as at 8d568a7) is running on run 14's routed
 database in `build/flow14r`.
 
