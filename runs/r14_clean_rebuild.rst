@@ -125,9 +125,10 @@ now runs 73 of its 102 um on M6 and M7 (59 of 93 um on M2 and M3 at
 8d568a7), so the clock slew miss fell from 102.8 to 67.6 ps. The wires
 were read from the final database with ``odb::dbWireDecoder`` in a
 session of its own. So the resistance-aware layers of the round's global
-route (``bd06d62``) mend the clock net that they were meant for and make
-the 49-load scan enable net and the setup paths through the round's new
-buffers far worse; at ``7727558`` the round runs without them again.
+route (``bd06d62``) mend the clock net that they were meant for, and the
+49-load scan enable net came out longer with them; at ``7727558`` the
+round runs without them again. Section 6 shows that setup on run 14's
+wires misses about as much without them.
 
 5. Own checks and hand-off views
 ================================
@@ -169,10 +170,33 @@ synthesis to the repair on global routes.
 6. Next
 =======
 
-``make eco FLOW=build/flow14r ROUTE_THREADS=10`` at ``7727558`` started at
-17:13 on a copy of run 14's folder up to its route, to give 8d568a7's
-round on run 14's wires; it had not ended when this record was written,
-and its sign-off has not run. Beyond it, the round needs a hold margin
+``make eco FLOW=build/flow14r ROUTE_THREADS=10`` at ``7727558`` ran from
+17:13 to 18:59 on a copy of run 14's folder up to its route, with the
+round's global route again without resistance-aware layers, as at
+8d568a7. Its route of 1,361 nets ended with 0 violations after nine
+passes (19,566 -> 1,705 -> 1,089 -> 260 -> 51 -> 25 -> 20 -> 20 -> 0).
+``make finish FLOW=build/flow14r`` (7 min 36 s) then timed the final
+database with the flow's own timer (``reports/timing_6_final_*.txt``):
+
+=================================  ===============================  ===============================
+Figure                             Run 14, with the layers          build/flow14r, without them
+=================================  ===============================  ===============================
+Setup SS, func                     -154.8 ps, 2.72 ns (sign-off)    -137.2 ps, 2.45 ns
+Worst setup path                   header_tag[1] to                 the same
+                                   header_known[24]
+Hold FF (flow's timer)             -1.6 ps (round's report)         -1.5 ps
+=================================  ===============================  ===============================
+
+So on run 14's wires the round misses setup by about as much without the
+layers, on the same path: the layers are not what took setup from
+8d568a7's -47.3 ps to run 14's -154.8 ps, and the comparison at
+``7727558`` with 8d568a7 does not isolate a cause. The round's result
+depends on the routed database that it starts from (run 14's route
+differs from run 13's by a few wires, and its func repair starts at -83.0
+ps against -80.5). The sign-off of ``build/flow14r`` has not run, so its
+signal slew, clock slew and output hold are not known.
+
+The round needs a hold margin
 that covers its own reroute (6.6 ps here, 4.3 ps at 8d568a7) or a hold
 repair after its route, and the scan enable net of the miss table's clock
 gates needs its loads split among several drivers instead of a repeater

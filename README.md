@@ -60,7 +60,11 @@ default settings and the ECO round with resistance-aware layers. It gave
 endpoints), record fails on setup against 8d568a7's figure, electrical is
 open on signal slew (0.887 ns, 120 pins) and clocks on clock slew (67.6
 ps, 15 pins). It misses more than 8d568a7's round, whose figures stay the
-best in the table below; 7727558 takes the layers out of the round again.
+best in the table below. 7727558 takes the layers out of the round again,
+but the round without them on run 14's routed database (`build/flow14r`)
+still reads -137.2 ps of setup at SS on the same path (flow's own timer
+after `make finish`; its sign-off has not run), so the layers are not
+what made setup worse.
 
 ## Targets and results
 
@@ -226,8 +230,9 @@ slew by more (0.887 ns at 120 pins against 0.379 ns at 83) and still the
 built from the clean checkout by the same `make signoff` and passed their
 checks (LEF: 2,122 pins; model: 64 arcs of 48 ports within 2 ps in all 9
 mode and corner pairs, worst 1.13 ps). The ECO round of 7727558 (without
-resistance-aware layers, as at 8d568a7) is running on run 14's routed
-database in `build/flow14r`.
+resistance-aware layers, as at 8d568a7) on run 14's routed database
+(`build/flow14r`) reads -137.2 ps of setup at SS with the flow's own
+timer, so it is no release candidate either.
 
 The hand-off views of release 1.1 were built by `make handoff` within run
 13's `make signoff` at 52b1650 into `build/flow13/handoff` (none is
