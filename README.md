@@ -113,7 +113,7 @@ where the round changed a figure.
 | Clock-controller simulations | two full-width pulses | pass, both controllers | run 13 + ECO, `make occ` in `make signoff`, 8d568a7 |
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps (the same on run 13) | run 13 + ECO, `make handoff_checks` in `make signoff`, 8d568a7 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
-| CI time | about 20 minutes | with the timing-driven global placement 26 min 56 s (1,616 s) on the CI machine at f99043b, 1,394 s to 1,878 s at four earlier commits; from 4a695d2 CI places without the timing driver, whose global stage took 4 min 24 s on this machine instead of about 15 min; the CI machine's time is not known yet | f99043b; 4a695d2 |
+| CI time | about 20 minutes | 800 s (13 min 20 s) on the CI machine at 9816359, with the global placement that drops the timing driver (from 4a695d2); 1,616 s at f99043b and 1,394 s to 1,878 s at four earlier commits with it | 9816359; f99043b |
 | Rebuild from a clean checkout | SIGNOFF PASS | run 14, `make signoff` from an empty build folder: synthesis to the repair on global routes identical to run 13; SIGNOFF FAIL, 25 pass; setup -154.8 ps at 58 endpoints, `ltx_` output hold -3.8 ps at 9, signal slew 0.887 ns at 120 pins, clock slew 67.6 ps at 15 pins (TT) | run 14, 9210b2e |
 | `make signoff` wall time | (recorded) | 5 h 48 min from an empty route stage in run 14 (route 2 h 51 min, ECO round 1 h 40 min, finish 4 min, sign-off command 42 min, own checks and views 30 min), after 1 h 39 min for synthesis to the repair on global routes; 78 min from the ECO round's database at 8d568a7 | run 14, 9210b2e; run 13 + ECO, 8d568a7 |
 
@@ -137,7 +137,8 @@ with its ECO round); `make signoff` to a
 verdict; the own checks (scan shift, four-state reset, SLVT share, starting
 utilization, clock skew and insertion); the hand-off views, their checks
 and the integration notes (`make handoff`, `make handoff_checks`,
-`doc/integration.rst`); CI through global placement. Against run 10, run 13
+`doc/integration.rst`); CI through global placement, 800 s on the CI
+machine at 9816359. Against run 10, run 13
 passes the clock tree from each port, the input buffers and the
 `attr_data` output setup.
 
@@ -193,9 +194,7 @@ ps at 13 at 8d568a7); signal slew, most of it the scan enable pins of
 miss-table clock gates on one rerouted net (0.520 ns at 40 pins at
 8d568a7; 0.887 ns at 120 in run 14); cclk skew (the RAM clock pins
 against the registers) and insertion at SS, and tclk in shift and
-capture; CI time (1,616 s on the CI machine at f99043b against an aim of about
-20 minutes; from 4a695d2 CI places without the timing driver, whose time
-on the CI machine is not known yet); `make signoff` from a clean checkout ran whole (run 14) and ended in
+capture; `make signoff` from a clean checkout ran whole (run 14) and ended in
 SIGNOFF FAIL, so a signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
@@ -316,8 +315,7 @@ threads in the clean rebuild at 323553c), the early sign-off 237 s, the
 scan shift simulation 184 s and the floorplan check 62 s, and every check
 passed. Synthesis to the power grid takes about 7 minutes. The CI machine
 took between 1,394 s and 1,878 s with the timing driver (90bdfbe, fc2a909,
-13f118d, 61d830b, f99043b at 1,616 s); its time at 4a695d2 or later is not
-known yet.
+13f118d, 61d830b, f99043b at 1,616 s) and 800 s at 9816359 without it.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the
 sign-off command on every group, mode and corner, and then the own checks
