@@ -23,7 +23,7 @@ export TMPDIR       ?= /tmp
 
 COMMON   := flow/common.tcl
 
-.PHONY: synth scan floorplan pdn global place groute cts grepair route eco finish \
+.PHONY: synth scan floorplan pdn global place groute cts grepair route eco swap finish \
         signoff model occ testmode bench ci check clean
 
 # ----------------------------------------------------------------------------
@@ -146,8 +146,22 @@ eco: route
 	    cat $(FLOW)/reports/eco_$$mode.txt; \
 	  done,Placement|Global route|Clock trees|Routing)
 
-finish: eco
-	$(call stage,finish,$(FLOW)/eco.hash flow/finish.tcl flow/gds.py flow/report_timing.tcl flow/parasitics.tcl $(COMMON),\
+# Threshold-voltage swaps on the ECO round's database (flow/swap.tcl):
+# setup in func, hold in every mode, in sessions of their own in this order;
+# no cell moves and no wire changes, so the stage routes nothing.
+SWAP_MODES := func shift capture func
+
+swap: eco
+	$(call stage,swap,$(FLOW)/eco.hash flow/swap.tcl flow/parasitics.tcl $(COMMON),\
+	  rm -f $(FLOW)/6_swap.*.slack $(FLOW)/6_swap.func.setup $(FLOW)/6_swap.cells $(FLOW)/reports/swap_*.txt && \
+	  input=6_eco && session=1 && \
+	  for mode in $(SWAP_MODES); do \
+	    FLOW_MODE=$$mode FLOW_SWAP_IN=$$input $(OPENROAD) flow/swap.tcl > $(FLOW)/swap_$${session}_$$mode.log 2>&1 || exit 1; \
+	    input=6_swap; session=$$((session + 1)); \
+	  done && cat $(FLOW)/reports/swap_*.txt,Routing)
+
+finish: swap
+	$(call stage,finish,$(FLOW)/swap.hash flow/finish.tcl flow/gds.py flow/report_timing.tcl flow/parasitics.tcl $(COMMON),\
 	  $(OPENROAD) flow/finish.tcl > $(FLOW)/finish.log 2>&1 && \
 	  klayout -zz -rd def_path=$(FLOW)/6_final.def -rd lef_paths=$(LEFS) -rd gds_paths=$(GDS_PATHS) \
 	    -rd tech_path=/opt/orfs/flow/platforms/asap7/KLayout/asap7.lyt -rd top=berwick_pac \

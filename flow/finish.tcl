@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-load_checkpoint 6_eco func
+load_checkpoint 6_swap func
 set_thread_count $threads
 
 # Fill and supplies

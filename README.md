@@ -326,7 +326,9 @@ result is not a sign-off.
 
 Other targets: `make global`, `make place`, `make groute`, `make cts`,
 `make grepair` (global route and repair), `make route` (detailed route),
-`make eco`, `make finish`, `make handoff`, `make
+`make eco` (repair on the extracted wires and a detailed route of the
+changed nets), `make swap` (threshold-voltage swaps on the routed database,
+no wire moved), `make finish`, `make handoff`, `make
 handoff_checks`, `make bench`, `make testmode`, `make occ`, `make model`,
 `make check`. `build/` is where every result goes; each stage runs again only
 when the content of its inputs changes. `make place FLOW=build/other` runs
