@@ -29,6 +29,12 @@ set input [expr {[info exists ::env(FLOW_SWAP_IN)] ? $::env(FLOW_SWAP_IN) : "6_e
 # Margins in ps, the libraries' time unit
 set swap_setup_margin 15.0
 set swap_hold_margin  3.0
+# Output ports are held to more: their hold is timed against the tclk or
+# lclk arrival at the register nearest the mean, and sign-off, with its own
+# extraction, found a reference about 7 ps later than the flow's timer does
+# (run 14 at FF in shift: u_bank_2.pin[197] at 228.1 ps; build/flow14r after
+# this stage: u_miss.gen_entry[15].handle[1] at 221.4 ps).
+set swap_port_hold_margin 10.0
 set swap_setup_guard  30.0
 set swap_hold_guard   15.0
 set swap_passes       12
@@ -239,15 +245,24 @@ if {$mode eq "func"} {
 # Hold, every mode: one cell per path per pass moves one flavour slower,
 # the one with the most func setup slack.
 for {set pass 1} {$pass <= $swap_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-              -slack_max $swap_hold_margin]
-  if {![llength $ends]} {
+  set cell_lists {}
+  set end_names {}
+  foreach {to margin} [list {} $swap_hold_margin [all_outputs] $swap_port_hold_margin] {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $margin {*}[expr {[llength $to] ? [list -to $to] : {}}]]
+    foreach path_end $ends {
+      set end_name [get_full_name [[$path_end path] pin]]
+      if {$end_name ni $end_names} {
+        lappend cell_lists [path_cells $path_end]
+        lappend end_names $end_name
+      }
+    }
+    unset ends
+  }
+  set end_count [llength $end_names]
+  if {!$end_count} {
     break
   }
-  set end_count [llength $ends]
-  set cell_lists [lmap path_end $ends {path_cells $path_end}]
-  set end_names [lmap path_end $ends {get_full_name [[$path_end path] pin]}]
-  unset ends
   set chosen [dict create]
   set stuck {}
   foreach cells $cell_lists end_name $end_names {
@@ -285,7 +300,7 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
   foreach line [lrange $stuck 0 9] {
     note "hold pass $pass: no cell to swap on the path to $line"
   }
-  set done [apply_swaps $chosen hold "pass $pass: $end_count endpoints within $swap_hold_margin ps" \
+  set done [apply_swaps $chosen hold "pass $pass: $end_count endpoints within $swap_hold_margin ps ($swap_port_hold_margin ps at output ports)" \
               "cells one flavour slower"]
   if {!$done} {
     break
