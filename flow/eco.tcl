@@ -165,135 +165,6 @@ if {$mode eq "func"} {
   flush $report
 }
 
-# Scan enable nets of the clock gates
-# The SE pins of the miss table's clock gates and their copies hang on a
-# chain of buffers that repair at placement built, about 48 loads to a net
-# over 60 to 240 um of wire; on run 14's routed database net27406 (49
-# loads, 242 um) read 352.7 ps at SS. The round's slew repair put one
-# repeater at that net's root, its route gave the loads 358 um of wire, and
-# sign-off read 0.887 ns at its far pins (run 14). Here every net that
-# drives a clock gate's SE pin, has at least se_split_min_loads loads and
-# reads more than se_split_slew at SS has its loads split by place into
-# groups of about se_split_group (k-means on the cells' centres, seeded
-# along x), each group behind a buffer at its centre. The nets of a split
-# are kept from this round's repair, which times a changed net on its
-# global route only.
-set se_split_slew      150.0
-set se_split_group     12
-set se_split_min_loads 8
-set se_buffer          BUFx6f_ASAP7_75t_L
-proc se_cluster {points size} {
-  set count [llength $points]
-  set groups_wanted [expr {int(ceil(double($count) / $size))}]
-  set sorted [lsort -real -index 1 $points]
-  set centres {}
-  for {set i 0} {$i < $groups_wanted} {incr i} {
-    set seed [lindex $sorted [expr {int(($i + 0.5) * $count / $groups_wanted)}]]
-    lappend centres [lrange $seed 1 2]
-  }
-  for {set iteration 0} {$iteration < 20} {incr iteration} {
-    set groups [lrepeat $groups_wanted {}]
-    foreach point $points {
-      lassign $point pin x y
-      set best 0
-      set best_distance 1e30
-      for {set i 0} {$i < $groups_wanted} {incr i} {
-        lassign [lindex $centres $i] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $i
-          set best_distance $distance
-        }
-      }
-      lset groups $best [linsert [lindex $groups $best] end $point]
-    }
-    for {set i 0} {$i < $groups_wanted} {incr i} {
-      set group [lindex $groups $i]
-      if {[llength $group]} {
-        set sx 0.0
-        set sy 0.0
-        foreach point $group {
-          set sx [expr {$sx + [lindex $point 1]}]
-          set sy [expr {$sy + [lindex $point 2]}]
-        }
-        lset centres $i [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-      }
-    }
-  }
-  return $groups
-}
-set se_kept {}
-if {$mode eq "func"} {
-  set se_nets [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm SE]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set se_nets [[$iterm getNet] getName] 1
-    }
-  }
-  set split 0
-  set se_buffers 0
-  foreach name [lsort [dict keys $se_nets]] {
-    set net [sta::find_net $name]
-    if {$net eq "NULL" || $net eq ""} {
-      error "scan enable split: no net $name in the timer"
-    }
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-    if {[llength $loads] < $se_split_min_loads} {
-      continue
-    }
-    set slew [net_sink_slew $net]
-    if {$slew <= $se_split_slew} {
-      continue
-    }
-    set points {}
-    foreach pin $loads {
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-      lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-                        [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-    }
-    set groups [se_cluster $points $se_split_group]
-    set made 0
-    foreach group $groups {
-      if {[llength $group] < 2} {
-        continue
-      }
-      set sx 0.0
-      set sy 0.0
-      foreach point $group {
-        set sx [expr {$sx + [lindex $point 1]}]
-        set sy [expr {$sy + [lindex $point 2]}]
-      }
-      insert_buffer -buffer_cell $se_buffer -net $net -load_pins [lmap point $group {lindex $point 0}] \
-        -location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]] \
-        -buffer_name se_split -net_name se_split
-      incr made
-    }
-    lappend se_kept $name
-    incr split
-    incr se_buffers $made
-    puts $report [format "scan enable split: %s, %d loads at %.1f ps, %d buffers" $name [llength $loads] $slew $made]
-  }
-  foreach inst [$block getInsts] {
-    if {[string match se_split* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend se_kept [[$iterm getNet] getName]
-        }
-      }
-    }
-  }
-  set se_kept [lsort -unique $se_kept]
-  if {[llength $se_kept]} {
-    set_dont_touch [lmap name $se_kept {sta::find_net $name}]
-  }
-  puts $report "scan enable split: $split nets, $se_buffers buffers; [llength $se_kept] nets kept from repair"
-  flush $report
-}
-
 # Repair skips nets that case analysis holds constant, such as those of
 # test_mode, whose slew sign-off still measures in every mode (2.46 ns on a
 # clock controller's SE pin in run 8), so the constant nets are repaired
@@ -311,17 +182,9 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
-# The round's own detailed route took 6.6 ps of hold from the `ltx_`
-# outputs in shift in run 14 (4.3 ps at 8d568a7) against the 5 ps margin of
-# the repair on global routes, so the round repairs hold with a margin of
-# its own.
-set eco_hold_margin 10.0
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
 set_dont_use [get_lib_cells $hold_cells]
-if {[llength $se_kept]} {
-  unset_dont_touch [lmap name $se_kept {sta::find_net $name}]
-}
 puts $report [slack_line "$mode, after repair, before routing:"]
 
 # Only new and changed cells move in legalization.
