@@ -368,6 +368,15 @@ SS, tclk in shift 150.3 and 420.8 ps. Power and IR drop are as in run 13.
 It is not released, and the round runs without those layers again from
 ``7727558``.
 
+From ``09cbd04`` a swap stage follows the ECO round: cells change only
+their threshold-voltage flavour, which keeps every outline, pin and wire,
+so the pins, the LEF abstract and the port positions are unchanged by it.
+On run 14's routed database with the round of ``7727558`` it brought setup
+at SS to +7.1 ps and hold at FF to +3.5 ps in every mode, the ``ltx_``
+outputs included (a sign-off of slack, electrical and clocks only, at
+``2b9b964``); signal slew still reads 0.845 ns at 122 pins. That database
+is not released, and no whole sign-off of it has ended.
+
 10. Release
 ===========
 

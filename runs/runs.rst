@@ -33,7 +33,11 @@ and its row is its sign-off's (setup func at SS, worst hold over all
 modes). Run 14 is ``make signoff`` from a clean checkout at 9210b2e; its
 detailed-route row is the ECO round's timing before its repair (func), and
 its ECO-route row is its sign-off's, whose worst hold is that of the
-``ltx_`` outputs in shift at FF.
+``ltx_`` outputs in shift at FF. Run 15's ECO-route row is the round of 419eea4 (scan
+enable split) on run 14's routed database, stopped in its third route
+attempt with 3 shorts; its swaps row is the swap stage on run 14's
+database with the round of 7727558 (``build/flow14r``, 2b9b964), read by
+a sign-off of slack, electrical and clocks only.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -73,6 +77,8 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 13   b1dfa6a   ECO route 3      -47.3       -0.347      +0.7       8               0      9,744      r13_tree_repeaters.rst
 14   b1dfa6a   detailed route   -83.0       \-          -6.3       8               0      9,744      r14_clean_rebuild.rst
 14   b1dfa6a   ECO route        -154.8      -2.72       -3.8       8               0      9,744      r14_clean_rebuild.rst
+15   b1dfa6a   ECO route        stopped     \-          \-         \-              3      9,744      r15_swap_stage.rst
+15   b1dfa6a   swaps            +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew

@@ -1,0 +1,180 @@
+.. ===========================================================================
+.. r15_swap_stage.rst: run 15, threshold-voltage swaps after the ECO round
+.. ===========================================================================
+
+==========================================================
+Run 15: threshold-voltage swaps after the ECO round
+==========================================================
+
+1. What run 14's round did to its worst paths
+==============================================
+
+Run 14's sign-off (``runs/r14_clean_rebuild.rst``) missed setup by -154.8
+ps and signal slew by 0.887 ns after the ECO round, which had read +0.1 ps
+of setup before its detailed route. The routed database before the round
+(``6_route``) and after it (``6_eco``) of ``build/flow14r`` (run 14's route,
+the round at ``7727558``) were read with the flow's own timer on their
+extracted wires, in sessions of their own.
+
+The worst setup path is the same on both: ``u_miss.header_tag[1]`` to
+``u_miss.header_known[24]``, -83.0 ps before the round and -137.2 ps after
+it. Its data arrival grew from 1,309.4 to 1,366.3 ps:
+
+=============================================  ========================  ========================
+Stage of the path                              Before the round          After the round
+=============================================  ========================  ========================
+``_057602_`` NOR2x1, load / delay              16.2 fF, 149.7 ps (R)     28.8 fF, 147.5 ps (SL)
+``_057614_`` NAND2, slew / delay               x1 SL, 262.3 ps, 147.1    x2 R, 153.1 ps, 145.2
+``wire31420`` BUFx2, added by slew repair      none                      75.9 ps
+``place17364`` BUFx3, delay                    104.1 ps                  90.6 ps
+=============================================  ========================  ========================
+
+The round's slew repair put a buffer on the path and its detailed route
+gave the NOR gate's net 12.6 fF more, so the path lost 57 ps where the
+round's estimate had it gain 83 ps. The scan enable nets of the miss
+table's clock gates are a chain of 48 nets of up to 61 loads, driven by
+BUFx16f repeaters that repair at placement built; before the round the
+worst, ``net27406`` (49 loads, 242 um of wire), read 352.7 ps at SS, and
+after it the round's repeater ``wire31383`` drove those loads as
+``net31359`` at 853.0 ps (sign-off: 0.887 ns), while ``net30870``, which
+the round routed again, went from 276.1 to 519.6 ps.
+
+2. A scan enable split in the round (419eea4), stopped
+======================================================
+
+Commit ``419eea4`` gave the round's func repair two changes: every net
+that drives a clock gate's SE pin, has at least 8 loads and reads more
+than 150 ps at SS has its loads split by place into groups of about 12
+(k-means on the cells' centres), each behind a BUFx6f at its centre, and
+those nets are kept from the round's repair; and the round repairs hold
+with 10 ps of its own instead of the 5 ps of the repair on global routes.
+Tried alone on run 14's routed database, the split took 18 nets (70
+buffers) and left ``net27406`` with 5 loads.
+
+``make eco`` ran it in the clean checkout on run 14's routed database (the
+stages before it "inputs unchanged"). Its reports
+(``reports/eco_func.txt`` and ``eco_shift.txt`` of that build):
+
+=================================================  ==========================  ==========================
+Figure                                             Run 14's round (9210b2e)    Round of 419eea4
+=================================================  ==========================  ==========================
+func before repair, setup SS / hold FF             -83.0 / -6.3 ps             -83.0 / -6.3 ps
+func after repair, setup SS / hold FF              +0.1 / +5.1 ps              +0.1 / +10.0 ps
+func cells added, nets changed                     158, 595                    424, 1,071
+shift after repair, hold SS / FF                   +15.3 / +5.0 ps             +30.4 / +10.0 ps
+shift cells added                                  78                          109
+changed cells, kept nets taken off their wires     322, 629                    619, 1,217
+nets routed again with guides                      1,361                       2,472
+=================================================  ==========================  ==========================
+
+Its detailed route went 24,238 -> 2,425 -> 1,512 -> 328 -> 100 -> 39 -> 29
+-> 24 -> 24 -> 4 -> 3 in its first attempt. The retry then took the wires
+and restored the guides of the six nets of the three violations; its
+passes went 246 -> 35 -> 21 -> 11 -> 11 -> 3 -> 3 -> 3 -> 3 and ended with
+the same three shorts, two on M2 and one on M3 within the miss table's
+block (``net23250``/``net23096`` at 253.2, 110.3 um; ``net23274``/``net17288``
+at 284.2, 97.8 um; ``_034450_``/``net18261`` at 279.0, 113.2 um). Each
+attempt takes about an hour, so the stage was stopped in its third
+attempt, and ``2b9b964`` takes both changes out again. The retry takes the
+wires of the named nets only; a short whose cause is a third net's kept
+wire is not cleared by it, which is a limit of the stage as it stands.
+Whether the split or the larger hold margin brought the shorts was not
+found.
+
+3. The swap stage
+=================
+
+``flow/swap.tcl`` (``make swap``, ``09cbd04`` and ``f1555c3``) runs after
+the ECO round and before finish. The kit's three flavours of a cell (R, L
+and SL) have the same outline, pins and obstructions in their abstracts
+and differ only in their implant layers, which was read from the three
+abstract files; so a cell that changes flavour keeps every wire and every
+extracted parasitic. In func, the cells on setup paths within 15 ps at SS
+go to SL, skipping a cell whose outputs have less than 15 ps of hold in a
+mode timed before; in func, shift and capture, on each hold path within 3
+ps at FF (10 ps at output ports, section 4) the cell with the most func
+setup slack, at least 30 ps, goes one flavour slower. Sessions run func,
+shift, capture and func again, each writing its cells' slack for the next,
+and every swap is listed in ``6_swap.cells``.
+
+On ``build/flow14r`` (run 14's routed database with the round at
+``7727558``), with the flow's own timer on the extracted wires
+(``reports/swap_*.txt``):
+
+=======================================  ================  ================
+Figure                                   Before            After
+=======================================  ================  ================
+func setup SS                            -137.2 ps         +15.1 ps
+func hold FF                             -1.5 ps           +3.5 ps
+shift hold FF                            -1.5 ps           +3.4 ps
+capture setup SS / hold FF               \-                +15.1 / +3.5 ps
+cells to SL (setup)                      \-                1,219
+cells one flavour slower (hold)          \-                1 func, 1 shift
+SL share                                 4.40%             6.04%
+=======================================  ================  ================
+
+The first setup pass took 271 endpoints within 15 ps and swapped 1,219
+cells; the second found none left within the margin. The func hold
+endpoint that had no cell to swap at first (the scan path
+``u_miss.gen_entry[34].handle[39]`` to ``u_miss.gen_entry[11].handle[28]/SI``)
+took one once the swaps were allowed on scan flops and hold buffers,
+which the synthesis exclusions had kept out.
+
+4. Output hold against the mean arrival
+=======================================
+
+The ``ltx_`` outputs in shift are timed against tclk at the register
+nearest its mean arrival. On ``build/flow14r`` after the swaps the flow's
+timer took ``u_miss.gen_entry[15].handle[1]`` at 221.4 ps at FF and read
++3.44 ps at ``ltx_flit[27]``; run 14's sign-off took ``u_bank_2.pin[197]``
+at 228.1 ps and read -3.8 ps on the same kind of path. So the stage holds
+output ports to 10 ps (``f1555c3``); a shift session with it on
+``build/flow14r`` swapped 27 cells in four passes. That test ran as a
+fifth session on the database of the four above and is not the stage's
+result; the build below runs the stage whole.
+
+5. Sign-off of the swaps on run 14's database
+=============================================
+
+``make finish FLOW=build/flow14r`` at ``2b9b964`` ran the swap stage whole
+(four sessions from ``6_eco``, 1,219 cells to SL and 1 slower in func, 26
+slower in shift, none in capture and in the last func session; SL share
+6.04%) and finish; the eco stage read "inputs unchanged", since
+``2b9b964`` gives ``flow/eco.tcl`` the content of ``7727558`` that built
+that folder's round (its stamp, lost when a stopped ``make`` restarted
+the stage, was written again from the same inputs by the Makefile's own
+hash). The flow's timer on the final database: func and capture setup
++15.1 ps at SS, hold +3.5 ps at FF in every mode.
+
+``signoff run signoff/berwick_pac.toml -D flow=build/flow14r --only
+slack,electrical,clocks`` (``build/signoff/r14swap``, so no sign-off
+verdict) then read:
+
+==================================  ================================  ================================
+Figure                              Run 14 (9210b2e, make signoff)    build/flow14r with the swaps
+==================================  ================================  ================================
+slack group                         fail: setup -154.8 ps at 58       setup and hold pass in every
+                                    endpoints, ``ltx_`` hold -3.8 ps   mode and corner; the group fails
+                                                                      only on the pending rows of
+                                                                      setup and output hold, with
+                                                                      nothing under them
+Setup SS, func and capture          -154.8 ps                         +7.1 ps (TT +115.3, FF +154.4)
+Hold FF, every mode                 -3.8 ps (``ltx_`` in shift)        +3.5 ps
+Signal slew SS / TT / FF            120 / 108 / 107 pins, 0.887 ns    122 / 109 / 108 pins, 0.845 ns
+==================================  ================================  ================================
+
+The signal slew is the scan enable net of section 1, which the swaps do
+not touch. The pending rows of setup and output hold are removed.
+
+6. make signoff from the clean checkout
+=======================================
+
+The clean clone of run 14 was brought to ``2b9b964`` and ``make signoff
+ROUTE_THREADS=10`` started in it; the stages to the route read "inputs
+unchanged", the ECO round ran again (its func repair gave the same report
+as run 14's: 158 cells added, 595 nets changed; its shift round the same
+1,361 nets to route), and its detailed route's first pass read 17,852
+violations against 19,566 in ``build/flow14r``'s round at ``7727558`` on
+the same inputs, so the two detailed routes are not the same. The swap
+stage, finish, the sign-off command, the own checks and the hand-off
+views follow in the same make. This record does not yet hold its result.

@@ -66,6 +66,24 @@ still reads -137.2 ps of setup at SS on the same path (flow's own timer
 after `make finish`; its sign-off has not run), so the layers are not
 what made setup worse.
 
+Run 15 (`runs/r15_swap_stage.rst`) adds a stage after the ECO round,
+`make swap` (`flow/swap.tcl`): cells change threshold-voltage flavour only,
+to SL on setup paths and one flavour slower on hold paths, and since the
+kit's flavours of a cell share outline, pins and obstructions, no wire
+moves. On run 14's routed database with the round of 7727558
+(`build/flow14r`, `make finish` at 2b9b964), `signoff run ... --only
+slack,electrical,clocks --out build/signoff/r14swap` read setup and hold
+passing in every mode and corner (setup +7.1 ps at SS, hold +3.5 ps at
+FF, the `ltx_` outputs included), against -154.8 ps and -3.8 ps in run
+14; signal slew stays at 122 pins, worst 0.845 ns, on the scan enable net
+that the round routes again. That is not a sign-off: the other groups
+were not run on it. A split of the scan enable nets inside the ECO round
+(419eea4) was stopped when its detailed route kept three shorts through
+two attempts, and 2b9b964 takes it out. `make signoff` from the clean
+checkout at 2b9b964 was started on run 14's routed database in the clean
+build (stages to the route "inputs unchanged"); its result is not in this
+commit.
+
 ## Targets and results
 
 Every figure below names the run and commit that made it; the runs are
@@ -87,13 +105,13 @@ where the round changed a figure.
 | Starting utilization | 48% | 47.97% (core 338.04 x 241.65 um) | run 13, `make utilization` |
 | Die area | at most 84,211 um2 | 84,210 um2 | run 13 sign-off, 52b1650 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack and electrical fail, clocks open (run 13: 24 pass; crossings, slack, clocks, electrical fail) | run 13 + ECO, `make signoff`, 8d568a7 |
-| Setup, routed, SS | no negative slack | -47.3 ps, 19 endpoints, 0.347 ns in all (run 13: -80.5 ps, 122, 1.85 ns) | run 13 + ECO sign-off, 8d568a7 |
+| Setup, routed, SS | no negative slack | +7.1 ps at SS, TT +115.3, FF +154.4 (sign-off of slack, electrical and clocks only; run 14: -154.8 ps, 58 endpoints; best full sign-off -47.3 ps, 19 endpoints at 8d568a7) | run 14 + ECO 7727558 + swaps, `build/signoff/r14swap`, 2b9b964 |
 | `attr_data` output setup, SS | no negative slack | pass (run 10: -4.9 ps, 8 endpoints) | run 13 + ECO sign-off, 8d568a7 |
-| Hold, routed | no negative slack | pass in every mode and corner, worst +0.7 ps (run 13: func FF -6.3 ps, 7 endpoints; shift -48.2 ps FF, -39.2 TT, -29.7 SS) | run 13 + ECO sign-off, 8d568a7 |
-| `ltx_` output hold, shift, FF | no negative slack | pass (run 13: -9.5 ps, 20 endpoints) | run 13 + ECO sign-off, 8d568a7 |
+| Hold, routed | no negative slack | pass in every mode and corner, worst +3.5 ps at FF (same partial sign-off); full sign-off at 8d568a7: pass, +0.7 ps (run 13: func FF -6.3 ps, 7 endpoints; shift -48.2 ps FF) | run 14 + ECO 7727558 + swaps, 2b9b964; run 13 + ECO, 8d568a7 |
+| `ltx_` output hold, shift, FF | no negative slack | pass (same partial sign-off; run 14: -3.8 ps, 9 endpoints; 8d568a7: pass; run 13: -9.5 ps, 20 endpoints) | run 14 + ECO 7727558 + swaps, 2b9b964 |
 | cclk port register skew | 47.15 ps | pass | run 13 + ECO sign-off, 8d568a7 |
 | Clock slew, TT | 60 ps | 102.8 ps at 13 of 13,805 clock pins, behind a clock gate that the round sized up and whose leaf net it routed again (run 13: 70.7 ps at 13) | run 13 + ECO sign-off, 8d568a7 |
-| Signal slew | 0.32 ns | 40 pins over at SS, 35 at TT, 32 at FF, worst 0.520 ns on a scan enable net that the round routed again (run 13: 83 at SS, 0.379 ns) | run 13 + ECO sign-off, 8d568a7 |
+| Signal slew | 0.32 ns | 122 pins over at SS, 109 at TT, 108 at FF, worst 0.845 ns on the scan enable net that the round routes again (same partial sign-off); best 40 pins, 0.520 ns at 8d568a7 (run 13: 83 at SS, 0.379 ns) | run 14 + ECO 7727558 + swaps, 2b9b964; run 13 + ECO, 8d568a7 |
 | Capacitance | Liberty limits | pass (run 13: 1 pin, 23.51 fF against 23.04 fF) | run 13 + ECO sign-off, 8d568a7 |
 | Input buffers, clock tree from each port | every port buffered | pass (run 10: cclk had none) | run 13 + ECO sign-off, 8d568a7 |
 | Crossings | every crossing listed | pass (run 13 at 52b1650: 2 scan outputs unlisted, entry renewed at 152ec33) | run 13 + ECO sign-off, 8d568a7 |
@@ -185,17 +203,18 @@ ps at 15 pins against 102.8 ps), but the 49-load scan enable net grew to
 took the `ltx_` output hold to -3.8 ps at 9 endpoints. At 7727558 the
 round runs without the resistance-aware layers again, as at 8d568a7.
 
-Open (`signoff/pending`, best figure first, run 14's after it): setup at
-SS on nets that the ECO round routed again in the miss table (-47.3 ps,
-19 endpoints at 8d568a7; -154.8 ps, 58 endpoints in run 14); the `ltx_`
-output hold in shift (pass at 8d568a7; -3.8 ps, 9 endpoints in run 14);
-clock slew on miss-table leaf nets (67.6 ps at 15 pins in run 14; 102.8
-ps at 13 at 8d568a7); signal slew, most of it the scan enable pins of
-miss-table clock gates on one rerouted net (0.520 ns at 40 pins at
-8d568a7; 0.887 ns at 120 in run 14); cclk skew (the RAM clock pins
-against the registers) and insertion at SS, and tclk in shift and
-capture; `make signoff` from a clean checkout ran whole (run 14) and ended in
-SIGNOFF FAIL, so a signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
+Setup and the `ltx_` output hold pass after the swap stage on run 14's
+database with the round of 7727558 (sign-off of slack, electrical and
+clocks only, 2b9b964; run 15 record section 5), and their pending rows are
+removed; a whole `make signoff` with the stage has not ended yet. Open
+(`signoff/pending`): signal slew, most of it the scan enable pins of
+miss-table clock gates on one net that the round routes again (0.520 ns
+at 40 pins at 8d568a7; 0.887 ns at 120 in run 14; 0.845 ns at 122 with
+the swaps); clock slew on miss-table leaf nets (67.6 ps at 15 pins in run
+14; 102.8 ps at 13 at 8d568a7); cclk skew (the RAM clock pins against the
+registers) and insertion at SS, and tclk in shift and capture; `make
+signoff` from a clean checkout ran whole once (run 14) and ended in SIGNOFF
+FAIL, so a signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
 
