@@ -161,10 +161,16 @@ slack group                         fail: setup -154.8 ps at 58       setup and 
 Setup SS, func and capture          -154.8 ps                         +7.1 ps (TT +115.3, FF +154.4)
 Hold FF, every mode                 -3.8 ps (``ltx_`` in shift)        +3.5 ps
 Signal slew SS / TT / FF            120 / 108 / 107 pins, 0.887 ns    122 / 109 / 108 pins, 0.845 ns
+Clock slew TT                       67.6 ps at 15 pins                75.0 ps at 12 pins
 ==================================  ================================  ================================
 
 The signal slew is the scan enable net of section 1, which the swaps do
-not touch. The pending rows of setup and output hold are removed.
+not touch. The clock slew is on the leaf net of
+``u_miss.gen_entry[27].u_gate.u_cell`` (worst pin
+``u_miss.gen_entry[27].handle[41]``), which the round at ``7727558`` routes
+without the resistance-aware layers that gave run 14 its 67.6 ps; the
+swaps change no clock cell. The clocks group took 5,997 s beside the
+route of section 6, at two cores. The pending rows of setup and output hold are removed.
 
 6. make signoff from the clean checkout
 =======================================

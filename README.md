@@ -110,7 +110,7 @@ where the round changed a figure.
 | Hold, routed | no negative slack | pass in every mode and corner, worst +3.5 ps at FF (same partial sign-off); full sign-off at 8d568a7: pass, +0.7 ps (run 13: func FF -6.3 ps, 7 endpoints; shift -48.2 ps FF) | run 14 + ECO 7727558 + swaps, 2b9b964; run 13 + ECO, 8d568a7 |
 | `ltx_` output hold, shift, FF | no negative slack | pass (same partial sign-off; run 14: -3.8 ps, 9 endpoints; 8d568a7: pass; run 13: -9.5 ps, 20 endpoints) | run 14 + ECO 7727558 + swaps, 2b9b964 |
 | cclk port register skew | 47.15 ps | pass | run 13 + ECO sign-off, 8d568a7 |
-| Clock slew, TT | 60 ps | 102.8 ps at 13 of 13,805 clock pins, behind a clock gate that the round sized up and whose leaf net it routed again (run 13: 70.7 ps at 13) | run 13 + ECO sign-off, 8d568a7 |
+| Clock slew, TT | 60 ps | 75.0 ps at 12 of 13,805 clock pins on the leaf net of one miss-table clock gate that the round sized up and routes again (same partial sign-off); 67.6 ps at 15 in run 14, 102.8 ps at 13 at 8d568a7 (run 13: 70.7 ps at 13) | run 14 + ECO 7727558 + swaps, 2b9b964; run 14, 9210b2e |
 | Signal slew | 0.32 ns | 122 pins over at SS, 109 at TT, 108 at FF, worst 0.845 ns on the scan enable net that the round routes again (same partial sign-off); best 40 pins, 0.520 ns at 8d568a7 (run 13: 83 at SS, 0.379 ns) | run 14 + ECO 7727558 + swaps, 2b9b964; run 13 + ECO, 8d568a7 |
 | Capacitance | Liberty limits | pass (run 13: 1 pin, 23.51 fF against 23.04 fF) | run 13 + ECO sign-off, 8d568a7 |
 | Input buffers, clock tree from each port | every port buffered | pass (run 10: cclk had none) | run 13 + ECO sign-off, 8d568a7 |
@@ -211,7 +211,7 @@ removed; a whole `make signoff` with the stage has not ended yet. Open
 miss-table clock gates on one net that the round routes again (0.520 ns
 at 40 pins at 8d568a7; 0.887 ns at 120 in run 14; 0.845 ns at 122 with
 the swaps); clock slew on miss-table leaf nets (67.6 ps at 15 pins in run
-14; 102.8 ps at 13 at 8d568a7); cclk skew (the RAM clock pins against the
+14; 75.0 ps at 12 with the swaps; 102.8 ps at 13 at 8d568a7); cclk skew (the RAM clock pins against the
 registers) and insertion at SS, and tclk in shift and capture; `make
 signoff` from a clean checkout ran whole once (run 14) and ended in SIGNOFF
 FAIL, so a signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
