@@ -176,11 +176,58 @@ route of section 6, at two cores. The pending rows of setup and output hold are 
 =======================================
 
 The clean clone of run 14 was brought to ``2b9b964`` and ``make signoff
-ROUTE_THREADS=10`` started in it; the stages to the route read "inputs
+ROUTE_THREADS=10`` ran in it; the stages to the route read "inputs
 unchanged", the ECO round ran again (its func repair gave the same report
 as run 14's: 158 cells added, 595 nets changed; its shift round the same
 1,361 nets to route), and its detailed route's first pass read 17,852
-violations against 19,566 in ``build/flow14r``'s round at ``7727558`` on
-the same inputs, so the two detailed routes are not the same. The swap
-stage, finish, the sign-off command, the own checks and the hand-off
-views follow in the same make. This record does not yet hold its result.
+violations against 19,566 in ``build/flow14r``'s round on the same
+inputs; it ended with 0 violations in its first attempt, and its timing
+after the route, the swap stage's reports (1,219 cells to SL; 1, 26 and 0
+slower in func, shift and capture) and the sign-off figures below equal
+``build/flow14r``'s of section 5.
+
+The sign-off command (``build/signoff/full`` of the clean build, 2,696 s)
+gave **SIGNOFF FAIL** with 25 groups passing. Slack fails only on the
+pending rows of setup and output hold, which ``2b9b964`` still carried and
+which had nothing under them (``edf7adf`` removes them); record fails
+because setup, +7.1 ps, is no longer within 18.9 ps of the -47.3 ps that
+``runs/signoff.csv`` holds from 8d568a7; electrical is open on signal
+slew and clocks on clock slew, each on its pending row. Read with the
+pending rows of ``edf7adf`` and a renewed record, the verdict would be
+OPEN; that is reasoned from this run's items, not run.
+
+==========================================  =================================
+Figure                                      Run 15, make signoff at 2b9b964
+==========================================  =================================
+Setup SS / TT / FF, func and capture        +7.1 / +115.3 / +154.4 ps
+Hold FF, every mode (``ltx_`` included)      +3.5 ps
+Signal slew SS / TT / FF                    122 / 109 / 108 pins, 0.845 ns
+Clock slew TT                               75.0 ps at 12 of 13,805 pins
+Capacitance                                 pass
+DRC, LVS, routing, IR                       pass, 2.86%
+Power                                       186.4 mW (RAMs 155.0, clock 11.0)
+Placed cells, utilization, wire             74,163, 50.5%, 1,307,929 um
+==========================================  =================================
+
+Own checks in the same make (``scripts/clock_report.tcl``, skew /
+insertion):
+
+=====  ========  =================  =================  =================
+Clock  Mode      Slow               Typical            Fast
+=====  ========  =================  =================  =================
+cclk   func      136.1 / 381.5 ps   107.5 / 310.2 ps   95.6 / 275.1 ps
+lclk   func      35.1 / 175.2 ps    28.8 / 133.0 ps    25.6 / 110.8 ps
+pclk   func      13.6 / 115.5 ps    13.0 / 85.0 ps     13.0 / 69.4 ps
+tclk   shift     151.7 / 420.8 ps   107.5 / 325.5 ps   100.6 / 285.9 ps
+tclk   capture   280.7 / 420.8 ps   206.0 / 310.2 ps   189.9 / 275.1 ps
+=====  ========  =================  =================  =================
+
+Starting utilization passes (47.97%), the SLVT share passes (6.04% of
+74,163 cells), and the four-state reset check passes (27,457 samples).
+Scan shift on the routed netlist (26 chains, 818 shift cycles) and both
+OCC simulations pass; the clock report fails on cclk skew at every corner,
+cclk insertion at slow and tclk, as in run 14. ``make signoff`` then built
+the hand-off views; their checks had not ended when this record was
+written. The make ran from 22:55 to past 02:20 on 2026-12-27/28: the ECO
+round to about 00:50 (its route alone about 1 h 25 min at 10 threads),
+the swap stage about 25 min at 8 threads, the sign-off command 2,696 s.

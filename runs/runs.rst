@@ -37,7 +37,9 @@ its ECO-route row is its sign-off's, whose worst hold is that of the
 enable split) on run 14's routed database, stopped in its third route
 attempt with 3 shorts; its swaps row is the swap stage on run 14's
 database with the round of 7727558 (``build/flow14r``, 2b9b964), read by
-a sign-off of slack, electrical and clocks only.
+a sign-off of slack, electrical and clocks only; its make signoff row
+is the whole ``make signoff`` from a clean checkout at 2b9b964, whose
+figures equal it.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -79,6 +81,7 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 14   b1dfa6a   ECO route        -154.8      -2.72       -3.8       8               0      9,744      r14_clean_rebuild.rst
 15   b1dfa6a   ECO route        stopped     \-          \-         \-              3      9,744      r15_swap_stage.rst
 15   b1dfa6a   swaps            +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
+15   b1dfa6a   make signoff     +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew

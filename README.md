@@ -80,9 +80,15 @@ that the round routes again. That is not a sign-off: the other groups
 were not run on it. A split of the scan enable nets inside the ECO round
 (419eea4) was stopped when its detailed route kept three shorts through
 two attempts, and 2b9b964 takes it out. `make signoff` from the clean
-checkout at 2b9b964 was started on run 14's routed database in the clean
-build (stages to the route "inputs unchanged"); its result is not in this
-commit.
+checkout at 2b9b964 (run 15; run 14's clean build, stages to the route
+"inputs unchanged", the ECO round, swaps, finish, sign-off, own checks and
+views run again) gave the same figures: **SIGNOFF FAIL**, 25 groups
+passing; slack fails only on the two pending rows that 2b9b964 still
+carried with nothing under them (removed at edf7adf), record fails since
+setup (+7.1 ps) left the recorded -47.3 ps of 8d568a7 behind, and
+electrical (signal slew) and clocks (clock slew) are open on their rows.
+With the rows of edf7adf and a renewed `runs/signoff.csv` the verdict
+would read OPEN; that is reasoned, not run.
 
 ## Targets and results
 
