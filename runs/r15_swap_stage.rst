@@ -227,7 +227,13 @@ Starting utilization passes (47.97%), the SLVT share passes (6.04% of
 Scan shift on the routed netlist (26 chains, 818 shift cycles) and both
 OCC simulations pass; the clock report fails on cclk skew at every corner,
 cclk insertion at slow and tclk, as in run 14. ``make signoff`` then built
-the hand-off views; their checks had not ended when this record was
-written. The make ran from 22:55 to past 02:20 on 2026-12-27/28: the ECO
-round to about 00:50 (its route alone about 1 h 25 min at 10 threads),
-the swap stage about 25 min at 8 threads, the sign-off command 2,696 s.
+the hand-off views from the clean build and checked them: the LEF check
+passes (2,122 signal pins on the side, layer and offset of ``pins/``, 4
+orders; supplies on M9; M1 to M7 obstructed clear of the pins) and the
+model check passes in func, shift and capture at SS, TT and FF (64 arcs of
+48 ports within 2 ps, worst 1.13 ps at SS). The make ran from 22:55 on
+2026-12-27 to 02:32 and ended with status 2, since the sign-off command
+and the clock report failed: 3 h 37 min from the ECO round on (the round
+to 00:47, 1 h 52 min with its route at 10 threads; the swap stage to
+01:02, 15 min at 8 threads; finish to 01:12; the sign-off command 2,696
+s; own checks and views to 02:32).

@@ -138,8 +138,8 @@ where the round changed a figure.
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.13 ps (the same on run 13) | run 13 + ECO, `make handoff_checks` in `make signoff`, 8d568a7 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
 | CI time | about 20 minutes | 800 s (13 min 20 s) on the CI machine at 9816359, with the global placement that drops the timing driver (from 4a695d2); 1,616 s at f99043b and 1,394 s to 1,878 s at four earlier commits with it | 9816359; f99043b |
-| Rebuild from a clean checkout | SIGNOFF PASS | run 14, `make signoff` from an empty build folder: synthesis to the repair on global routes identical to run 13; SIGNOFF FAIL, 25 pass; setup -154.8 ps at 58 endpoints, `ltx_` output hold -3.8 ps at 9, signal slew 0.887 ns at 120 pins, clock slew 67.6 ps at 15 pins (TT) | run 14, 9210b2e |
-| `make signoff` wall time | (recorded) | 5 h 48 min from an empty route stage in run 14 (route 2 h 51 min, ECO round 1 h 40 min, finish 4 min, sign-off command 42 min, own checks and views 30 min), after 1 h 39 min for synthesis to the repair on global routes; 78 min from the ECO round's database at 8d568a7 | run 14, 9210b2e; run 13 + ECO, 8d568a7 |
+| Rebuild from a clean checkout | SIGNOFF PASS | run 15, `make signoff` at 2b9b964 on run 14's clean build: SIGNOFF FAIL, 25 pass; slack fails only on two pending rows with nothing under them (removed at edf7adf), record on the improved setup; signal slew 0.845 ns at 122 pins, clock slew 75.0 ps at 12 pins (TT) open; hand-off views pass their checks. Run 14 at 9210b2e: SIGNOFF FAIL, setup -154.8 ps | run 15, 2b9b964; run 14, 9210b2e |
+| `make signoff` wall time | (recorded) | 3 h 37 min from the ECO round on in run 15 (round 1 h 52 min, swaps 15 min, finish 10 min, sign-off command 45 min, own checks and views 35 min); 5 h 48 min from an empty route stage in run 14 (route 2 h 51 min), after 1 h 39 min for synthesis to the repair on global routes | run 15, 2b9b964; run 14, 9210b2e |
 
 `runs/signoff.csv` holds the figures of run 13 with its ECO round,
 recorded by its `make signoff` at 8d568a7.
