@@ -21,8 +21,9 @@ with fill (`6_final.def`): the bank field with its two interleaved RAM rows,
 the tag RAMs in the middle band, the queue RF in the west region and the
 response RFs in the east region.
 
-The design is **not signed off**. The latest sign-off is that of run 13
-with its ECO round: `make signoff FLOW=build/flow13e 'ECO_MODES=func
+The design is **not signed off**. The latest whole sign-off is run 15's,
+`make signoff` from a clean checkout at 2b9b964 (below); before it, the one
+with the best figures was that of run 13 with its ECO round: `make signoff FLOW=build/flow13e 'ECO_MODES=func
 shift' SIGNOFF_FLAGS=--record` at commit 8d568a7, with `THREADS=8` and
 `ROUTE_THREADS=10`, took run 13 (RTL b1dfa6a) through the ECO round that
 repairs on the extracted wires (`flow/eco.tcl`; its detailed route ended
