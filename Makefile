@@ -14,6 +14,8 @@ ROUTE_THREADS ?= 10
 ROUTE_OR := FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODES    := func shift capture
+# The mode files in the order of a sorted glob, which older stamps hashed
+MODE_SDC := constraints/capture.sdc constraints/func.sdc constraints/shift.sdc
 LEFS     := $(shell tclsh <<< 'source flow/config.tcl; puts [join [concat $$tech_lef [lmap vt [concat $$vts $$repair_vts] {string cat $$lef_dir/asap7sc7p5t_28_$${vt}_1x_220121a.lef}] [lmap name $$macros {string cat $$lef_dir/$$name.lef}]] ,]')
 
 export FLOW_BUILD   := $(CURDIR)/$(FLOW)
@@ -24,7 +26,7 @@ export TMPDIR       ?= /tmp
 COMMON   := flow/common.tcl
 
 .PHONY: synth scan floorplan pdn global place groute cts grepair route eco swap finish \
-        signoff model occ testmode bench ci check clean
+        signoff model occ testmode link_epoch bench ci check clean
 
 # ----------------------------------------------------------------------------
 # Content-hashed stages
@@ -84,14 +86,14 @@ GLOBAL_SCRIPT ?= flow/global.tcl
 
 global: pdn
 	$(call stage,global,$(FLOW)/pdn.hash flow/global.tcl $(filter-out flow/global.tcl,$(GLOBAL_SCRIPT)) \
-	  flow/scan_stitch.tcl flow/report_timing.tcl flow/parasitics.tcl flow/constrained.tcl constraints/*.sdc $(COMMON),\
+	  flow/scan_stitch.tcl flow/report_timing.tcl flow/parasitics.tcl flow/constrained.tcl $(MODE_SDC) $(COMMON),\
 	  $(OPENROAD) $(GLOBAL_SCRIPT) > $(FLOW)/global.log 2>&1 && \
 	  $(call timing,4_global) && \
 	  tclsh flow/constrained.tcl $(FLOW)/reports 4_global $(MODES),Scan|Placement)
 
 place: global
 	$(call stage,place,$(FLOW)/global.hash flow/place.tcl flow/report_timing.tcl flow/parasitics.tcl \
-	  flow/constrained.tcl constraints/*.sdc $(COMMON),\
+	  flow/constrained.tcl $(MODE_SDC) $(COMMON),\
 	  $(OPENROAD) flow/place.tcl > $(FLOW)/place.log 2>&1 && \
 	  $(call timing,4_place) && \
 	  tclsh flow/constrained.tcl $(FLOW)/reports 4_place $(MODES),Placement)
@@ -107,7 +109,7 @@ groute: place
 
 cts: place
 	$(call stage,cts,$(FLOW)/place.hash flow/cts.tcl flow/hold_modes.tcl flow/report_timing.tcl flow/parasitics.tcl \
-	  constraints/*.sdc $(COMMON),\
+	  $(MODE_SDC) $(COMMON),\
 	  $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 && \
 	  for mode in $$(tclsh <<< 'source flow/config.tcl; puts $$hold_modes'); do \
 	    FLOW_MODE=$$mode $(OPENROAD) flow/hold_modes.tcl > $(FLOW)/hold_$$mode.log 2>&1 || exit 1; \
@@ -181,7 +183,7 @@ CHECK_ODB ?= $(FLOW)/6_final.odb
 CHECK_OR  := openroad -exit -no_init -threads 4
 CORNERS   := slow typical fast
 
-.PHONY: scan_shift reset_xcheck vt_share utilization clock_report own_checks
+.PHONY: scan_shift reset_xcheck vt_share utilization clock_report scan_enable own_checks
 
 scan_shift:
 	scripts/scan_shift.sh --odb $(CHECK_ODB) --chains $(FLOW)/reports/scan_chains.txt
@@ -205,8 +207,16 @@ clock_report:
 	  grep -h '^clock \|^CLOCK' $(CHECKS)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+scan_enable:
+	@mkdir -p $(CHECKS)
+	status=0; for corner in $(CORNERS); do \
+	  SCAN_ENABLE_ODB=$(CHECK_ODB) SCAN_ENABLE_CORNER=$$corner \
+	    $(CHECK_OR) -log $(CHECKS)/scan_enable_$$corner.log scripts/scan_enable.tcl > /dev/null || status=1; \
+	  grep -h '^scan_en \|^SCAN_ENABLE' $(CHECKS)/scan_enable_$$corner.log; \
+	done; exit $$status
+
 # make -k own_checks runs every check when one fails.
-own_checks: utilization vt_share clock_report reset_xcheck scan_shift occ
+own_checks: utilization vt_share clock_report scan_enable reset_xcheck scan_shift occ link_epoch
 
 # The whole sign-off from a clean checkout: flow to GDS, the sign-off
 # command on every group, mode and corner, then the own checks.
@@ -229,6 +239,9 @@ occ:
 
 testmode:
 	tests/testmode/run.sh
+
+link_epoch:
+	tests/link_epoch/run.sh
 
 bench:
 	tb/run.sh

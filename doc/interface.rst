@@ -57,6 +57,11 @@ asserted in any order and at any time, alone or together.
 3. Ports
 ========
 
+Every output changes only at a rising edge of its own clock root. The
+``attr_`` outputs come from the output buffer through a select by its
+registered read pointer, and ``exp_out_valid`` from its stage register masked
+by the synchronized cclk reset. The others come straight from registers.
+
 3.1 Primitive intake (west edge, cclk)
 --------------------------------------
 
@@ -76,8 +81,10 @@ prim_handle2           in     48    handle of vertex 2
 prim_id                in     16    primitive ID, returned with each vertex
 =====================  =====  ====  ================================================
 
-``prim_ready`` is low while cclk is in reset and for 65 cycles after the reset
-ends, while the tag RAMs are cleared. It is driven from a register.
+``prim_ready`` is low while cclk is in reset and while the tag RAMs are
+cleared after it. Counted from the rise of ``cclk_rst_n``, it is first high at
+the 68th rising edge of cclk, or at the 69th when the reset synchronizer takes
+three cycles.
 
 3.2 Attribute output (west edge, cclk)
 --------------------------------------
@@ -100,7 +107,7 @@ attr_vertex            out    2     vertex number, 0, 1 or 2
 Lines leave in the order in which their primitives were accepted, vertex 0,
 then 1, then 2 of each primitive. ``attr_data`` is always the line that the
 remote memory holds for the vertex's handle. ``attr_valid`` is low while cclk
-is in reset. All outputs are driven from registers.
+is in reset.
 
 3.3 Link transmit (east edge, lclk)
 -----------------------------------
@@ -118,7 +125,8 @@ ltx_credit             in     1     the link layer grants one credit in this cyc
 
 The block holds a count of transmit credits. It is zero after ``lclk_rst_n``
 and is not changed by any other reset. Each cycle with ``ltx_credit`` high adds
-one credit, and each cycle with ``ltx_valid`` high uses one. The link layer
+one credit, also in the first cycles after ``lclk_rst_n`` rises, and each
+cycle with ``ltx_valid`` high uses one. The link layer
 must never have more than 255 credits granted and unused. ``ltx_valid`` is
 high only while the block holds a credit, and is low while lclk is in reset or
 the request path is being flushed (section 6).
@@ -165,7 +173,8 @@ apb_pslverr            out    1     error response, valid with ``apb_pready``
 ``apb_pready`` is low while pclk is in reset, so no transfer completes then.
 ``apb_pslverr`` is low whenever ``apb_pready`` is low. Every APB output changes
 only at a rising edge of the pclk root, which is pclk in functional mode and
-tclk in both test modes.
+tclk in both test modes. A transfer still selected when ``pclk_rst_n`` ends
+completes after it, on the registers' reset values.
 
 3.6 Export bus (south edge in, north edge out, cclk)
 ----------------------------------------------------
@@ -182,9 +191,13 @@ exp_out_valid          out    1     north edge, ``exp_in_valid`` two cycles befo
 exp_out_data           out    512   north edge, ``exp_in_data`` two cycles before
 =====================  =====  ====  ================================================
 
-``exp_out_data`` is updated only in cycles in which ``exp_in_valid`` was high
-two cycles before, and holds its value otherwise. While cclk is in reset
-``exp_out_valid`` is low and the inputs are ignored.
+A beat is taken at each rising edge of cclk at which ``exp_in_valid`` and
+``cclk_rst_n`` are high, the first edge after a reset included, and
+``exp_out_valid`` is high exactly two cycles later. Beats offered while
+``cclk_rst_n`` is low are ignored. ``exp_out_data`` takes ``exp_in_data`` in
+each cycle in which ``exp_in_valid`` was high two cycles before, even for a
+beat that a reset ignores, and holds its value otherwise, also through a cclk
+reset.
 
 3.7 Clocks, resets and test (north and east edges)
 --------------------------------------------------
@@ -275,7 +288,8 @@ Offset     Name          Type  Reset         Description
 =========  ============  ====  ============  ==============================================
 
 ``miss_limit`` is the number of miss entries that may be outstanding at once,
-from 1 to 38. A value of 0 or above 38 means 38. A new value takes effect
+from 1 to 38. A value of 0 or above 38 means 38. The range and the reset value
+are 38 whatever the number of miss entries (``MISS_ENTRIES``) is. A new value takes effect
 within 8 cclk cycles after the write completes. Entries that are outstanding
 above a lowered limit complete normally.
 
@@ -284,8 +298,9 @@ above a lowered limit complete normally.
 the domain by up to four pclk cycles.
 
 The four counters count in cclk from zero after each cclk reset and wrap at
-2^32. A read of a counter takes a snapshot of all four counters in cclk, and
-the transfer completes within 10 pclk cycles of its access phase. The value
+2^32. A read of a counter takes a snapshot of all four counters in cclk.
+``apb_pready`` is high at the latest at the tenth rising pclk edge of the
+access phase, the first counting as one. The value
 returned is the count at some time between the setup phase and the completion.
 
 Errors and accesses during reset are handled as follows.
@@ -319,7 +334,8 @@ Every request carries the current 2-bit epoch. The epoch is 0 after
 ``lclk_rst_n`` and advances by one, modulo 4, at the start of each
 ``cclk_rst_n``. A response is accepted only if it carries the current epoch.
 Responses to requests sent before a cclk reset therefore are dropped, with
-their credits returned.
+their credits returned. Where a cclk reset overlaps an lclk reset, the epoch
+after both is 0 or 1.
 
 The link layer must deliver each response within 2,048 lclk cycles of its
 request. With cclk resets at least 1,024 cclk cycles apart, four epochs span
@@ -384,7 +400,8 @@ hit throughput                  every lookup hits                            1 l
 hit latency                     queue empty, from the accepting edge of      7 cycles
                                 ``prim_valid`` to the first edge with        (limit 8)
                                 ``attr_valid`` high
-miss fill interval              every lookup misses, 190 lclk cycles from    at most 6 cycles
-                                request flit to response header              per fill
+miss fill interval              every lookup misses and no lookup waits      at most 6 cycles
+                                for a set (section 7), 190 lclk cycles from  per fill
+                                request flit to response header
 primitive rate                  every lookup hits                            1 per 3 cycles
 ==============================  ===========================================  ==========

@@ -339,8 +339,11 @@ entries keep one line a cycle with two reads in flight.
 
 Requests cross from cclk to lclk in a four-entry FIFO in flip-flops with Gray
 pointers. On lclk a request is sent when a credit is held, with the current
-epoch stamped into its flit (interface section 4). ``ltx_credit`` is
-registered before it is counted.
+epoch stamped into its flit (interface section 4). ``ltx_credit`` passes two
+registers without reset, as many as the reset synchronizer has, and is counted
+from the last of them while lclk is out of reset. A grant in the first cycles
+after ``lclk_rst_n`` rises is therefore counted, one cycle after the
+synchronized reset ends.
 
 8.2 Response path
 -----------------
@@ -392,7 +395,11 @@ A response with an old epoch, or whose header arrives while the lclk half is
 in reset, is dropped whole. A response whose header arrived before the lclk
 half entered reset is dropped to its end, including flits that arrive after
 the half leaves reset. The epoch advances when the lclk side first sees a cclk
-reset, and is not advanced by an lclk reset.
+reset, and is not advanced by an lclk reset. That cclk reset is held towards
+lclk (``core_reset``) until the cclk half is clearing, and the lclk half sends
+nothing while it sees it. Because ``core_reset`` and ``crossing_reset`` are
+synchronized separately, either can be seen first, and no request waiting at
+the reset can leave after the epoch has advanced.
 
 9. Resets
 =========
@@ -409,9 +416,9 @@ does the following.
 Reset          Effect
 =============  ==============================================================================
 cclk_rst_n     clears intake, queue pointers, banks' pin tables and pseudo-LRU, miss table,
-               assembler and export stages; clears the tag RAMs in a 64-cycle sweep that starts
-               in the first cycle out of reset; ``prim_ready`` rises 65
-               cycles after the reset ends; resets the crossing; advances the epoch
+               assembler and the export bus's valid output; clears the tag RAMs in a 64-cycle
+               sweep that starts in the first cycle out of reset; ``prim_ready`` rises at
+               the 68th cclk edge after the port; resets the crossing; advances the epoch
 lclk_rst_n     clears the link adapter and resets the crossing; requested entries return to
                unrequested; the collector and fill register are cleared
 pclk_rst_n     returns the APB registers to their defaults; traffic continues with the
@@ -621,7 +628,7 @@ fill every six cycles needs at least 224 / 6 = 37.3, so 38 entries. The
 requirements' figure of 32 gives one fill every seven cycles. ``MISS_ENTRIES``
 is 38, the floor, because every synthesis gives more than 50,000 cells and
 the accepted range is 24 to 48. The bench measures 5.94 cycles a fill with 38
-entries (5.63 with 40).
+entries.
 
 12.2 Queue depth
 ----------------

@@ -183,8 +183,6 @@ module pac_ref_model (
     merge_count = 0;
     drop_count = 0;
     out_valid = 0;
-    stage_valid = 0;
-    export_valid = 0;
   endtask
 
   task automatic fill_line(bit [5:0] tag, bit [47:0] handle, bit [511:0] line);
@@ -354,22 +352,22 @@ module pac_ref_model (
         sweep_count--;
       ready_q = (sweep_count == 0) && (intake.size() < 2);
       core_busy_state = (sweep_count > 0);
-
-      // Export stages
-      export_valid = stage_valid;
-      if (stage_valid)
-        export_data = stage_data;
-      stage_valid = exp_in_valid;
-      if (exp_in_valid)
-        stage_data = exp_in_data;
     end
+
+    // Export stages, masked by the reset only at the output
+    export_valid = stage_valid;
+    if (stage_valid)
+      export_data = stage_data;
+    stage_valid = exp_in_valid;
+    if (exp_in_valid)
+      stage_data = exp_in_data;
 
     prim_ready <= ready_q;
     attr_valid <= out_valid;
     attr_data <= out_data;
     attr_id <= out_id;
     attr_vertex <= out_vtx;
-    exp_out_valid <= export_valid;
+    exp_out_valid <= export_valid && core_sync2;
     exp_out_data <= export_data;
   end
 
@@ -382,7 +380,8 @@ module pac_ref_model (
   bit half_seen1, half_seen2;
   bit [1:0] epoch;
   int tx_credits;
-  bit credit_in;
+  bit credit_early;
+  bit credit_late;
   int link_credits;
   bit rx_valid_q;
   bit [127:0] rx_flit_q;
@@ -397,6 +396,7 @@ module pac_ref_model (
     bit half_seen;
     bit lclk_half_reset;
     int held;
+    bit credit_in;
 
     link_reset = !link_sync2;
     link_sync2 = link_sync1;
@@ -410,10 +410,14 @@ module pac_ref_model (
     lclk_half_reset = link_reset || half_seen;
     link_reset_state = link_reset;
 
+    // Grants pass two stages without reset
+    credit_in = credit_late;
+    credit_late = credit_early;
+    credit_early = ltx_credit;
+
     if (link_reset) begin
       epoch = 0;
       tx_credits = 0;
-      credit_in = 0;
       link_credits = 0;
       rx_valid_q = 0;
       rx_in_response = 0;
@@ -429,7 +433,6 @@ module pac_ref_model (
 
       // Transmit
       tx_credits += credit_in;
-      credit_in = ltx_credit;
       if (!lclk_half_reset && tx_credits > 0 && request_fifo.size() > 0) begin
         request_t request;
         request = request_fifo.pop_front();

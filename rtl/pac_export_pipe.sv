@@ -20,16 +20,19 @@ module pac_export_pipe (
   logic first_valid;
   logic second_valid;
 
-  assign first_load  = exp_in_valid && cclk_rst_n;
-  assign second_load = first_valid && cclk_rst_n;
+  assign first_load  = exp_in_valid;
+  assign second_load = first_valid;
 
   // Valid stages
+  // The stages take every beat and the reset masks only the output. The
+  // synchronized reset rises two edges after the port, as a beat sampled
+  // after the port's rise reaches the output, so no such beat is lost.
   always_ff @(posedge cclk) begin
     first_valid  <= first_load;
     second_valid <= second_load;
   end
 
-  assign exp_out_valid = second_valid;
+  assign exp_out_valid = second_valid && cclk_rst_n;
 
   // Data stages, one clock gate for each slice
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice

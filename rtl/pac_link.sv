@@ -134,8 +134,11 @@ module pac_link (
       clear_count <= clear_count + 2'd1;
   end
 
+  // Core reset is held until the crossing is clearing. The lclk half then
+  // sees the crossing reset before the core reset ends, so no waiting
+  // request can leave between the epoch step and the flush.
   always_ff @(posedge cclk) begin
-    core_reset <= !cclk_rst_n;
+    core_reset <= !cclk_rst_n || (core_reset && cross_state != CLEARING);
   end
 
   // ==========================================================================
@@ -238,7 +241,7 @@ module pac_link (
   logic [2:0]  req_write_gray_lclk;
   logic [2:0]  req_read_bin;
   logic [2:0]  req_read_next;
-  logic        credit_grant;
+  logic [1:0]  credit_grant;
   logic [7:0]  tx_credits;
   logic        send;
   logic        ltx_valid_q;
@@ -254,7 +257,10 @@ module pac_link (
     .sync_out (req_write_gray_lclk)
   );
 
-  assign send = !lclk_half_reset && (tx_credits != 8'd0) && (req_read_gray != req_write_gray_lclk);
+  // Send also waits for the core reset, which steps the epoch. The two
+  // bits cross in separate flip-flops, so either can arrive first.
+  assign send = !lclk_half_reset && !core_reset_lclk && (tx_credits != 8'd0)
+                && (req_read_gray != req_write_gray_lclk);
 
   assign req_read_next = req_read_bin + {2'b00, send};
   assign send_entry    = req_entry[req_read_bin[1:0]];
@@ -270,14 +276,18 @@ module pac_link (
   end
 
   // Transmit credits
+  // Grants pass a pipeline without reset, as deep as the reset synchronizer,
+  // so a grant sampled on the first edges after lclk_rst_n rises is counted
+  // once the synchronized reset ends.
   always_ff @(posedge lclk) begin
-    if (!lclk_rst_n) begin
-      credit_grant <= 1'b0;
-      tx_credits   <= 8'd0;
-    end else begin
-      credit_grant <= ltx_credit;
-      tx_credits   <= tx_credits + {7'd0, credit_grant} - {7'd0, send};
-    end
+    credit_grant <= {credit_grant[0], ltx_credit};
+  end
+
+  always_ff @(posedge lclk) begin
+    if (!lclk_rst_n)
+      tx_credits <= 8'd0;
+    else
+      tx_credits <= tx_credits + {7'd0, credit_grant[1]} - {7'd0, send};
   end
 
   // Request flit

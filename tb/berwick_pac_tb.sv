@@ -266,20 +266,27 @@ module berwick_pac_tb;
   int creset_left = 24;
   int creset_release = 0;
   int creset_count = 0;
+  bit creset_midcycle = 0;
 
   always @(posedge cclk) begin
     ccount++;
     if (creset_left > 0) begin
       creset_left--;
       if (creset_left == 0) begin
-        cclk_rst_n <= 1;
+        if (creset_midcycle)
+          cclk_rst_n <= #(cclk_period / 2.0) 1'b1;
+        else
+          cclk_rst_n <= 1;
         creset_release = ccount + 1;
       end
     end else if (creset_request > 0) begin
       creset_left = creset_request;
       creset_request = 0;
       creset_count++;
-      cclk_rst_n <= 0;
+      if (creset_midcycle)
+        cclk_rst_n <= #(cclk_period / 2.0) 1'b0;
+      else
+        cclk_rst_n <= 0;
     end
   end
 
@@ -2073,6 +2080,108 @@ module berwick_pac_tb;
     case_request_fifo_reset();
     case_mid_response_reset();
     case_partial_response_credits();
+    case_export_release();
+  endtask
+
+  // ==========================================================================
+  // Directed cases: export bus and transmit credits at a reset release
+  // ==========================================================================
+
+  task automatic case_export_release();
+    int lengths [3];
+    int pct;
+
+    lengths = '{CCLK_RESET_MIN, 30, 17 + int'(pick(test_rng, 13))};
+    pct = export_pct;
+    ready_mode = 0;
+    wait_quiet("export release");
+
+    // Beats on every edge, through the reset and after it
+    export_pct = 100;
+    creset_midcycle = 1;
+    for (int r = 0; r < 3; r++) begin
+      int unsigned due0;
+      int unsigned passed0;
+      int unsigned masked0;
+      int unsigned due;
+      int unsigned passed;
+      int unsigned masked;
+
+      due0 = u_score.export_due;
+      passed0 = u_score.export_passed;
+      masked0 = u_score.export_masked;
+      core_reset(lengths[r]);
+      cycles(40);
+      due = u_score.export_due - due0;
+      passed = u_score.export_passed - passed0;
+      masked = u_score.export_masked - masked0;
+      if (passed != due)
+        fail("export release", $sformatf("%0d-cycle cclk reset: %0d of %0d beats out of reset passed",
+                                         lengths[r], passed, due));
+      if (masked < lengths[r] - 2)
+        fail("export release", $sformatf("%0d-cycle cclk reset: %0d beats offered in reset kept off the output, expected %0d",
+                                         lengths[r], masked, lengths[r] - 2));
+      $display("export release: %0d-cycle cclk reset, %0d beats passed, %0d offered in reset and absent",
+               lengths[r], passed, masked);
+    end
+    creset_midcycle = 0;
+    export_pct = pct;
+    wait_ready();
+    wait_quiet("export release");
+    check_counters("export release");
+    report_case("export_cclk_reset_release", "3 cclk resets of 16 to 30 cycles released between edges, beats from edge 1 on two cycles later, none from the reset");
+  endtask
+
+  task automatic case_credit_release();
+    u_link.round_trip = 40;
+    u_link.jitter = 0;
+    u_link.shuffle = 0;
+    u_link.credit_mode = 0;
+    ready_mode = 0;
+    u_link.reset_midcycle = 1;
+    for (int k = 1; k <= 6; k++) begin
+      int          length;
+      int unsigned sent;
+      int          waited;
+
+      // Pool of one credit, sampled at edge k after the release
+      wait_quiet("credit release");
+      u_link.credit_mode = 3;
+      u_link.credit_grants = 0;
+      u_link.grant_edge = k;
+      length = LCLK_RESET_MIN + int'(pick(test_rng, 15));
+      link_reset(length);
+      lcycles(k + 2);
+      if (u_link.grant_edge != 0)
+        fail("credit release", $sformatf("edge %0d: credit not driven", k));
+
+      // One primitive of three misses
+      wait_ready();
+      sent = u_link.requests_total;
+      push(cold(), cold(), cold());
+      waited = 0;
+      while (u_link.requests_total == sent && waited < 800) begin
+        @(posedge cclk);
+        waited++;
+      end
+      if (u_link.requests_total == sent)
+        fail("credit release", $sformatf("credit sampled at edge %0d after a %0d-cycle lclk reset lost, no request in %0d cycles",
+                                         k, length, waited));
+      else begin
+        cycles(200);
+        if (u_link.requests_total - sent != 1)
+          fail("credit release", $sformatf("edge %0d: %0d requests for one credit", k, u_link.requests_total - sent));
+      end
+      $display("credit release: edge %0d after a %0d-cycle lclk reset, %0d requests, first after %0d cycles",
+               k, length, u_link.requests_total - sent, waited);
+
+      // Remaining misses under free credits
+      u_link.credit_mode = 0;
+      wait_quiet("credit release");
+    end
+    u_link.reset_midcycle = 0;
+    check_counters("credit release");
+    report_case("link_credit_reset_release", "one credit at edge 1 to 6 after lclk resets of 16 to 30 cycles released between edges, request sent for each");
   endtask
 
   // ==========================================================================
@@ -2301,6 +2410,7 @@ module berwick_pac_tb;
 
     case_response_fifo_reset();
     case_fill_wait_reset();
+    case_credit_release();
   endtask
 
   // ==========================================================================

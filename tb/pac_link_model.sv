@@ -50,6 +50,8 @@ module pac_link_model (
   int        pause_at_flit = -1;
   int        header_reset_offset = -1;
   int        header_reset_length = LCLK_RESET_MIN;
+  bit        reset_midcycle = 0;
+  int        grant_edge     = 0;
   bit [63:0] seed          = 64'h5DEE_CE66_D1CE_0001;
 
   // ==========================================================================
@@ -86,6 +88,7 @@ module pac_link_model (
   int          finished_at      = -100;
   bit [47:0]   finished_handle;
   int          header_reset_due = -1;
+  int          release_driven_at = -1000;
 
   // Requests per handle, and current-epoch misses that an lclk reset left
   // without their line, removed again by their next request
@@ -494,8 +497,6 @@ module pac_link_model (
         fail("link", $sformatf("request sent %0d cycles after a cclk reset", lcycle - core_release_at));
       if (ltx_valid)
         take_request(ltx_flit);
-      if (grant_driven)
-        tx_held++;
       if (lrx_credit) begin
         link_credits++;
         release_credits++;
@@ -503,6 +504,8 @@ module pac_link_model (
           fail("link", $sformatf("link layer holds %0d receive credits", link_credits));
       end
     end
+    if (grant_driven && !port_low)
+      tx_held++;
     if (release_check && lcycle == release_at + 11 && release_credits == 0)
       fail("link", "no receive credit within 8 cycles of the lclk reset");
     if (release_check && lcycle == release_at + 76) begin
@@ -517,12 +520,20 @@ module pac_link_model (
     // Link reset for the next cycle
     if (reset_left > 0) begin
       reset_left--;
-      if (reset_left == 0)
-        lclk_rst_n <= 1;
+      if (reset_left == 0) begin
+        release_driven_at = lcycle;
+        if (reset_midcycle)
+          lclk_rst_n <= #(0.5) 1'b1;
+        else
+          lclk_rst_n <= 1;
+      end
     end else if (reset_request > 0) begin
       reset_left = reset_request;
       reset_request = 0;
-      lclk_rst_n <= 0;
+      if (reset_midcycle)
+        lclk_rst_n <= #(0.5) 1'b0;
+      else
+        lclk_rst_n <= 0;
     end
     next_low = reset_left > 0;
 
@@ -561,6 +572,14 @@ module pac_link_model (
               credit_grants--;
           end
         endcase
+    end
+
+    // One credit sampled at edge grant_edge after the release. For edge 1 it
+    // is driven while the port is still low, because the release falls
+    // inside the cycle that ends at that edge.
+    if (grant_edge > 0 && reset_left == 0 && lcycle == release_driven_at + grant_edge - 1) begin
+      grant = 1;
+      grant_edge = 0;
     end
 
     // Link reset placed against a response header; the block sees it

@@ -41,6 +41,9 @@ module pac_scoreboard (
   int unsigned lines_cgen        = 0;
   int unsigned lines_discarded   = 0;
   int unsigned export_checked    = 0;
+  int unsigned export_due        = 0;
+  int unsigned export_passed     = 0;
+  int unsigned export_masked     = 0;
   int unsigned stalls_checked    = 0;
   int          pending_lines     = 0;
   int          occupancy_max     = 0;
@@ -72,6 +75,7 @@ module pac_scoreboard (
   bit [1:0]    stall_vertex;
 
   bit          export_valid_hist [2];
+  bit          export_low_hist [2];
   bit [511:0]  export_data_hist [2];
   bit [511:0]  export_out_last;
   bit          export_known      = 0;
@@ -239,27 +243,51 @@ module pac_scoreboard (
     end
 
     // Export bus, two cycles from south to north
-    if (powered && held) begin
-      if (exp_out_valid)
-        fail("export", $sformatf("exp_out_valid high in cclk reset (cycle %0d)", ccycle));
-    end else if (powered && ccycle != reset_at + 3 && !(release_at > reset_at && ccycle == release_at + 4))
-      check_export();
+    if (powered)
+      check_export(ccycle >= reset_at + 1 && ccycle <= reset_at + 3);
     export_valid_hist[1] = export_valid_hist[0];
+    export_low_hist[1] = export_low_hist[0];
     export_data_hist[1] = export_data_hist[0];
     export_valid_hist[0] = exp_in_valid;
+    export_low_hist[0] = low;
     export_data_hist[0] = exp_in_data;
     export_out_last = exp_out_data;
   end
 
-  function automatic void check_export();
-    if (exp_out_valid != export_valid_hist[1])
-      fail("export", $sformatf("exp_out_valid %0d, expected %0d (cycle %0d)", exp_out_valid, export_valid_hist[1], ccycle));
-    else if (export_valid_hist[1]) begin
+  // A beat sampled with cclk_rst_n high is due two edges later and a beat
+  // sampled with it low never appears. Over the first edges of a reset the
+  // output may already be masked, because the reset takes effect two or
+  // three cycles after the port.
+  function automatic void check_export(bit entering);
+    bit    offered;
+    bit    allowed;
+    bit    required;
+    string beat;
+    offered = export_valid_hist[1];
+    allowed = offered && (entering || !export_low_hist[1]);
+    required = offered && !entering && !export_low_hist[1];
+    beat = (release_at > reset_at && ccycle - 2 >= release_at - 1 && ccycle - 2 <= release_at + 8)
+           ? $sformatf(", beat of edge %0d after the release", ccycle - 1 - release_at) : "";
+    if (required)
+      export_due++;
+    if (offered && !entering && export_low_hist[1])
+      export_masked++;
+
+    if (exp_out_valid && !allowed)
+      fail("export", offered
+           ? $sformatf("exp_out_valid high for a beat offered in cclk reset (cycle %0d%s)", ccycle, beat)
+           : $sformatf("exp_out_valid high with no beat two cycles before (cycle %0d)", ccycle));
+    else if (!exp_out_valid && required)
+      fail("export", $sformatf("beat lost, exp_out_valid low two cycles after it (cycle %0d%s)", ccycle, beat));
+    else if (exp_out_valid) begin
       if (exp_out_data != export_data_hist[1])
-        fail("export", $sformatf("exp_out_data wrong (cycle %0d)", ccycle));
+        fail("export", $sformatf("exp_out_data wrong (cycle %0d%s)", ccycle, beat));
+      else begin
+        export_checked++;
+        export_passed += required;
+      end
       export_known = 1;
-      export_checked++;
-    end else if (export_known && exp_out_data != export_out_last)
+    end else if (export_known && !offered && exp_out_data != export_out_last)
       fail("export", $sformatf("exp_out_data changed without exp_in_valid (cycle %0d)", ccycle));
   endfunction
 
