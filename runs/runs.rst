@@ -82,6 +82,7 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 15   b1dfa6a   ECO route        stopped     \-          \-         \-              3      9,744      r15_swap_stage.rst
 15   b1dfa6a   swaps            +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
 15   b1dfa6a   make signoff     +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
+16   working   clock tree       -5.3        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew

@@ -21,7 +21,19 @@ with fill (`6_final.def`): the bank field with its two interleaved RAM rows,
 the tag RAMs in the middle band, the queue RF in the west region and the
 response RFs in the east region.
 
-The design is **not signed off**. The latest whole sign-off is run 15's,
+The design is **not signed off**. The RTL at this commit counts transmit
+credits and passes export beats from the first edge after their reset port
+rises, and holds the lclk half's requests while the cclk reset that steps
+the epoch is seen (specification sections 8.1 and 8.3). No layout of this
+RTL has been routed: run 16 (`runs/r16_reset_edges.rst`) built it from an
+empty folder through the clock tree, its repair on global routes had not
+ended when this was written, and its detailed route has not run. Every routed figure and sign-off verdict below is of the RTL before it
+(run 15, 2b9b964), so the layout is older than the RTL and sign-off's
+equiv, rtl and gatesim checks would not hold on it. The scan enable check
+(`make scan_enable`, `constraints/scan_enable.sdc`) has read only a placed
+database with placement estimates, and its routed figure is a pending row.
+
+The latest whole sign-off of the earlier RTL is run 15's,
 `make signoff` from a clean checkout at 2b9b964 (below); before it, the one
 with the best figures was that of run 13 with its ECO round: `make signoff FLOW=build/flow13e 'ECO_MODES=func
 shift' SIGNOFF_FLAGS=--record` at commit 8d568a7, with `THREADS=8` and
