@@ -154,7 +154,7 @@ eco: route
 SWAP_MODES := func shift capture func
 
 swap: eco
-	$(call stage,swap,$(FLOW)/eco.hash flow/swap.tcl flow/parasitics.tcl $(COMMON),\
+	$(call stage,swap,$(FLOW)/eco.hash flow/swap.tcl flow/extract.tcl flow/parasitics.tcl $(COMMON),\
 	  rm -f $(FLOW)/6_swap.*.slack $(FLOW)/6_swap.func.setup $(FLOW)/6_swap.cells $(FLOW)/reports/swap_*.txt && \
 	  input=6_eco && session=1 && \
 	  for mode in $(SWAP_MODES); do \

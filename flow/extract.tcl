@@ -1,7 +1,8 @@
 # ============================================================================
 # extract.tcl: the routed wires of a database extracted into SPEF
 # ============================================================================
-# Runs as a process of its own, started by the ECO round (eco.tcl), on the
+# Runs as a process of its own, started by the ECO round (eco.tcl) and the
+# swap stage (swap.tcl) when the round left no SPEF, on the
 # database that EXTRACT_ODB names, and writes
 # EXTRACT_SPEF. Extraction orders every net's wires again inside the
 # database that it reads: on run 13's routed database every one of its

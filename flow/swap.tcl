@@ -47,8 +47,26 @@ set_thread_count $threads
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build_dir/reports
-# Wires are those of 6_eco in every session of the stage.
-routed_parasitics $build_dir/6_eco.odb $build_dir/6_eco.spef {slow fast}
+# Wires are those of 6_eco in every session of the stage. The ECO round
+# leaves 6_eco.spef beside its database; where it does not (ECO_MODES
+# empty, when 6_eco is a copy of 6_route), the SPEF is written by
+# flow/extract.tcl in a process of its own, since an extraction in this
+# session orders every net's wires again and drops the router's patches
+# in the database that this stage writes: run 16's make finish with
+# ECO_MODES empty at 043f8b1 extracted here, its routed database's nets
+# written as DEF held 170,209 patch rectangles and the final DEF none, and
+# sign-off found 12 wires of the database missing from the GDS and M2
+# enclosure and spacing markers at stacked vias (V1.M2.EN.2, 37,436 in the
+# windows that it read).
+set spef $build_dir/6_eco.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/6_eco.odb]} {
+  set ::env(EXTRACT_ODB) [file normalize $build_dir/6_eco.odb]
+  set ::env(EXTRACT_SPEF) [file normalize $spef.tmp]
+  exec openroad -no_init -exit -threads $threads \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  file rename -force $spef.tmp $spef
+}
+routed_parasitics $build_dir/6_eco.odb $spef {slow fast}
 
 set report [open $reports/swap_$mode.txt a]
 proc note {text} {
