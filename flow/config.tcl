@@ -224,6 +224,19 @@ set cts_gate_fanout {
 set cts_gate_master {
   * ICGx4_ASAP7_75t_SL
 }
+# Clock gate copies whose register pins read more than cts_gate_slew ps at
+# SS on placement estimates once the tree is built take the next larger of
+# cts_gate_sizes (flow/cts.tcl, clock gate sizing).
+set cts_gate_slew  50.0
+set cts_gate_sizes {x4 x5 x5p33DC x6p67DC x8DC}
+# Scan enable nets that reach a clock gate's SE pin are split by place at
+# the clock-tree stage when they have at least se_split_min_loads loads and
+# read more than se_split_slew ps at SS on placement estimates: groups of
+# about se_split_group loads, each behind one se_split_buffer.
+set se_split_slew      100.0
+set se_split_group     12
+set se_split_min_loads 8
+set se_split_buffer    BUFx6f_ASAP7_75t_R
 set cts_cluster_size     20
 set cts_cluster_diameter 60
 # Hold is repaired with a margin for the change from estimated to extracted

@@ -117,6 +117,7 @@ global_connect
 # Each clock port gets an input buffer at its pin, ahead of the controller,
 # which drives the controller's gates and its registers on the raw clock:
 # without it, run 10's cclk port drove six registers directly.
+set tie_cells_moved 0
 foreach {port cells} $clock_controllers {
   set box [[$block findBTerm $port] getBBox]
   set core [$block getCoreArea]
@@ -141,8 +142,28 @@ foreach {port cells} $clock_controllers {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr x 2000
+    # A tie cell that drives only this cell's pin follows it: left where
+    # global placement put it, the tie cells of the lclk controller's
+    # gates stood about 227 um from their SE pins, which read 389 ps of
+    # slew at SS on placement estimates of run 16's clock-tree database.
+    foreach iterm [$inst getITerms] {
+      set tie_net [$iterm getNet]
+      if {![$iterm isInputSignal] || $tie_net eq "NULL" || [$tie_net getITermCount] != 2} {
+        continue
+      }
+      foreach other [$tie_net getITerms] {
+        set tie [$other getInst]
+        if {[$other isOutputSignal] && [string match TIE* [[$tie getMaster] getName]]} {
+          $tie setLocation $x $y
+          $tie setPlacementStatus PLACED
+          incr x 1000
+          incr tie_cells_moved
+        }
+      }
+    }
   }
 }
+puts "tie cells moved beside the clock controllers: $tie_cells_moved"
 detailed_placement
 foreach {port cells} $clock_controllers {
   [$block findInst ${port}_port_buffer] setPlacementStatus FIRM
@@ -499,6 +520,157 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
+
+# Scan enable nets of the clock gates
+# The scan enable tree that repair built at placement drives up to 70 loads
+# a net from BUFx16f repeaters, and the gate copies above join the nets of
+# their originals (231 loads and 1,137 ps at SS on one net of run 16). The
+# repair below then gave nets of up to 49 clock gates that still read up to
+# 217 ps at SS on placement estimates, and on routed wires sign-off read
+# the SE pins of the miss table's clock gates at up to 0.845 ns against
+# 0.32 ns (run 15). Each net that reaches a clock gate's SE pin, has
+# at least se_split_min_loads loads and reads more than se_split_slew at SS
+# has its loads split by place into groups of about se_split_group
+# (k-means on the cells' centres, seeded along y), each group behind a
+# buffer at its centre; the repair below then sees the nets as they are.
+proc se_cluster {points size} {
+  set count [llength $points]
+  set wanted [expr {int(ceil(double($count) / $size))}]
+  set sorted [lsort -real -index 2 $points]
+  set centres {}
+  for {set i 0} {$i < $wanted} {incr i} {
+    lappend centres [lrange [lindex $sorted [expr {int(($i + 0.5) * $count / $wanted)}]] 1 2]
+  }
+  for {set iteration 0} {$iteration < 20} {incr iteration} {
+    set groups [lrepeat $wanted {}]
+    foreach point $points {
+      lassign $point pin x y
+      set best 0
+      set best_distance 1e30
+      for {set i 0} {$i < $wanted} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset groups $best [linsert [lindex $groups $best] end $point]
+    }
+    for {set i 0} {$i < $wanted} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group]} {
+        lset centres $i [point_centre $group]
+      }
+    }
+  }
+  return $groups
+}
+proc point_centre {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 1]}]
+    set sy [expr {$sy + [lindex $point 2]}]
+  }
+  list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
+}
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set se_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict set se_nets [$net getName] 1
+    }
+  }
+}
+set se_split 0
+set se_buffers 0
+foreach name [lsort [dict keys $se_nets]] {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1 || [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set slew 0.0
+  foreach pin $loads {
+    set slew [expr {max($slew, [pin_slew $pin])}]
+  }
+  if {[llength $loads] < $se_split_min_loads || $slew <= $se_split_slew} {
+    continue
+  }
+  set points {}
+  foreach pin $loads {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  }
+  set made 0
+  foreach group [se_cluster $points $se_split_group] {
+    if {[llength $group] < 2} {
+      continue
+    }
+    insert_buffer -buffer_cell $se_split_buffer -net $name -load_pins [lmap point $group {lindex $point 0}] \
+      -location [point_centre $group] -buffer_name se_split -net_name se_split
+    incr made
+  }
+  incr se_split
+  incr se_buffers $made
+  puts [format "scan enable split: %s, %d loads at %.1f ps, %d buffers" $name [llength $loads] $slew $made]
+}
+puts "scan enable split: $se_split nets, $se_buffers buffers"
+estimate_parasitics -placement
+
+# Clock gate sizing
+# The miss table's gate copies drive 14 or 15 registers over about 40 um:
+# as ICGx4 their register pins read up to 68.9 ps at SS on placement
+# estimates of run 16's clock-tree database, and sign-off read up to 75.0
+# ps at TT against 60 ps on routed wires (run 15). With the tree and the
+# RAMs' nets in place, a gate copy whose register pins read more than
+# cts_gate_slew at SS takes the smallest larger gate of its flavour that
+# brings them under it, or the largest when none does.
+proc leaf_slew {gate} {
+  set worst 0.0
+  set net [get_nets [[[$gate findITerm GCLK] getNet] getName]]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  return $worst
+}
+set sized 0
+foreach gate [$block getInsts] {
+  set from [[$gate getMaster] getName]
+  if {![string match ICG* $from] || [string match {u_?clk_occ.*} [$gate getName]]
+      || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set before [leaf_slew $gate]
+  if {$before <= $cts_gate_slew} {
+    continue
+  }
+  regexp {^ICG(\w+)_ASAP7_75t_(\w+)$} $from -> size flavor
+  set sizes [lrange $cts_gate_sizes [expr {[lsearch -exact $cts_gate_sizes $size] + 1}] end]
+  set cell [get_cells -of_objects [get_pins -of_objects \
+    [get_nets [[[$gate findITerm GCLK] getNet] getName]] -filter "direction==output"]]
+  foreach larger $sizes {
+    if {![replace_cell $cell ICG${larger}_ASAP7_75t_$flavor]} {
+      error "clock gate sizing: [$gate getName] cannot take ICG${larger}_ASAP7_75t_$flavor"
+    }
+    if {[leaf_slew $gate] <= $cts_gate_slew} {
+      break
+    }
+  }
+  incr sized
+  puts [format "clock gate sizing: %s %s -> %s, register pins %.1f -> %.1f ps at SS" \
+    [$gate getName] $from [[$gate getMaster] getName] $before [leaf_slew $gate]]
+}
+puts "clock gate sizing: $sized gates"
+# A cell swap leaves the estimates inconsistent for the repair (EST-0104).
+estimate_parasitics -placement
 
 # Timing repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
