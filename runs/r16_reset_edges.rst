@@ -55,20 +55,220 @@ with a grant one lclk cycle after the reset edge, fails at phases up to
 reset trials, shorter than the interface allows, also fail on the earlier
 RTL when the pulse is not sampled in lclk.
 
-3. Flow
-=======
+3. Flow to the detailed route
+=============================
 
-Run 16 is ``make grepair THREADS=8`` from an empty build folder on the fixed
-RTL. Synthesis gives 61,893 cells (run 15: 61,758). The clock-tree stage
-reads -5.3 ps of setup at SS (44.1 ps total) and +10.0 ps of hold at FF in
-func. The repair on global routes had not ended when this record was
-written, and the detailed route, ECO round, swaps, finish and sign-off have
-not run.
+Run 16 is the fixed RTL built from an empty build folder with
+``THREADS=8`` and ``ROUTE_THREADS=10``: ``make grepair`` at ``043f8b1``
+from synthesis to the clock tree, and ``make route`` at the same commit,
+whose stages to the clock tree read "inputs unchanged", for the repair on
+global routes and the detailed route.
 
-The scan enable check has run only on a placed database of this RTL
-(``make place`` with CI's global placement, placement estimates). Its 326
-buffer nets reach 13,788 SE pins and 65 test-enable pins; the worst fall
-arrives at 2,642.5 ps at SS at a cclk pin against 4,715 ps, the lclk fall at
-1,906.4 ps against 5,000 ps, and the worst rise at 4,391.5 ps against
-10,000 ps. Repair built the net as a chain of BUFx16f repeaters, more than
-16 deep to the worst pin. Routed figures are open.
+=========================================  ==========================================
+Stage                                      Figures
+=========================================  ==========================================
+synthesis                                  61,893 cells (run 15: 61,758)
+clock tree                                 func -5.3 ps at SS (-0.044 ns total),
+                                           hold +10.0 ps at FF; 2,604 hold buffers
+first global route                         overflow 67 (7 horizontal, 4 vertical
+                                           edges at most), 1,563,098 um
+repair on global routes, before            setup -188.3 ps, hold -20.0 ps
+slew repair                                606 buffers in 339 nets
+setup repair                               -147.5 to -71.6 ps, 1,029 to 932
+                                           endpoints; 1,410 cells resized (1,153
+                                           of them threshold voltage), 84 buffers,
+                                           13 copies
+hold repair                                -22.3 to -9.3 ps, stopped on
+                                           ``u_miss.s4_row[32]`` (SI)
+detailed route                             0 violations after 8 passes (21,953,
+                                           5,890, 5,409, 158, 6, 1, 1, 0), 1 h 14
+                                           min, 34.2 GB at peak; 0 antenna
+                                           violations
+=========================================  ==========================================
+
+The repair on global routes took 1 h 54 min and the route stage 1 h 18 min.
+
+4. Swaps and finish without the ECO round
+=========================================
+
+``make finish ECO_MODES= THREADS=8`` at ``043f8b1`` took the routed
+database through the swap stage and finish with no ECO round (6_eco is then
+a copy of 6_route). The swap stage's reports (``reports/swap_*.txt``):
+
+=============================  =====================  =====================
+Figure                         Before the swaps       After the swaps
+=============================  =====================  =====================
+func setup SS                  -88.8 ps               -48.1 ps
+func hold FF                   -12.8 ps               -3.4 ps
+shift hold FF                  -107.5 ps              -100.8 ps
+capture setup SS / hold FF     \-                     -48.1 / -3.4 ps
+cells to SL / slower           \-                     5,171 / 177
+SL share                       \-                     11.75%
+=============================  =====================  =====================
+
+The setup swaps stopped with 265 endpoints within their 15 ps margin and no
+cell left to swap (47 held by the hold guard). The shift hold misses are
+on the transmit-pointer synchronizers of the response RF
+(``u_link.rsp_write_gray`` to ``u_link.u_rsp_write_sync.stage1``), which
+only buffers repair; that is the ECO round's shift session.
+
+The first swap session found no SPEF of 6_eco, since no ECO round had
+written one, and extracted it inside the session, which orders every
+net's wires again and drops the router's patches in the database that the
+stage then writes. Written as DEF, the routed database's nets hold 170,209
+patch rectangles and 2,125,474 ``NEW`` segments, the final database's 0
+and 121,022. ``216e3a9`` has the swap stage write that SPEF with
+``flow/extract.tcl`` in a process of its own, as the ECO round does.
+
+5. An ECO round on the routed database, stopped
+===============================================
+
+``make signoff FLOW=build/flow16e`` at ``043f8b1``, in a folder holding
+copies of the stages to the route, ran the default ECO round
+(``ECO_MODES=func shift``). Its func session resized 5 miss-table clock
+gates for clock slew (up to 76.2 ps to 65.4 ps at SS) and read -54.8 ps of
+setup at SS and +1.4 ps of hold at FF after repair, with 176 cells added
+and 3,547 nets changed. The shift session's detailed route met DRT-1231 on
+``u_bank_0.u_data_2.write_data[19]`` (D) 10% into its first pass, and the
+process was then ended by the kernel's out-of-memory killer at 31 GB,
+while the sign-off of section 6, the hand-off views and run 17's
+clock-tree stage ran beside it. The round was not run again: run 17
+(section 9) takes the machine's memory for its own route, and an ECO round
+needs about 36 GB to itself.
+
+6. Sign-off of the database without the router's patches
+========================================================
+
+``signoff run signoff/berwick_pac.toml -D flow=build/flow --record --out
+build/signoff/full`` at ``043f8b1``, on the database of section 4 as
+``make finish ECO_MODES=`` left it, gave **SIGNOFF FAIL**: 22 groups
+passed; routing, drc, lvs, slack and clocks failed and electrical was open.
+Routing and drc failed on corner spacing and V1 enclosure where the
+router's patches were missing (router checker: 1,153 corner-spacing
+markers on M2 and 6,973 on M3, among others), lvs on 12 wires of the
+database that the GDS lacked, and clocks only on the clock-slew pending
+row, under which nothing failed. The ``runs/signoff.csv`` that ``--record``
+wrote was not kept. Its slack and electrical figures equal those of
+section 7.
+
+7. Sign-off with the router's patches
+=====================================
+
+The swap stage and finish were run again at ``216e3a9`` in a folder of
+their own, ``build/flow16s``, holding copies of run 16's stages to the
+route and its pass-through ECO stage (``make finish FLOW=build/flow16s
+ECO_MODES= THREADS=8``); the swaps gave the figures of section 4 again.
+``signoff run signoff/berwick_pac.toml -D flow=build/flow16s --out
+build/signoff/full16s`` then read:
+
+==========================  ==================================================
+Group                       Result
+==========================  ==================================================
+drc, lvs, routing           pass
+equiv, rtl, gatesim, bench  pass
+slack                       fail: setup -44.1 ps at SS in func and capture (40
+                            endpoints, ``u_miss.s4_vertex[0]`` to
+                            ``u_miss.s4_handle[17]``); ``attr_data`` output
+                            setup -28.5 ps (2); func hold -1.7 ps at FF (1,
+                            ``u_miss.s4_row[32]`` SI); shift hold -73.0,
+                            -87.0 and -100.8 ps at SS, TT and FF (11 to 15,
+                            ``u_link.rsp_write_gray`` to
+                            ``u_link.u_rsp_write_sync.stage1``); ``ltx_``
+                            output hold in shift -16.9 ps at FF (41)
+electrical                  open: signal slew 18 pins at SS (9 at TT, 7 at
+                            FF), worst 0.534 ns at ``place22216/A``; all on
+                            data nets
+clocks                      fail only on the clock-slew pending row, under
+                            which nothing failed (removed at this commit)
+record                      fail against run 13's figures of 8d568a7:
+                            excepted endpoints 22,964 (23,148), hold slack,
+                            wire length 1,371,500 um (1,306,800)
+others                      pass: 25 groups in all
+==========================  ==================================================
+
+The verdict is **SIGNOFF FAIL**: 25 groups passed; slack, clocks and
+record failed; electrical was open. The sign-off command took about 30
+minutes; its figures line gives 61,870 cells at synthesis, 187.28 mW on
+the bench workload and -44.1 ps and -100.8 ps as setup and hold slack.
+
+8. Own checks on the routed wires
+=================================
+
+``make -k own_checks ECO_MODES=`` on the database of section 6 and ``make
+-k scan_enable clock_report vt_share FLOW=build/flow16s`` on that of
+section 7 gave the same figures where both ran. ``make scan_enable``
+(``constraints/scan_enable.sdc``) reads 13,788 SE pins and 633 test-enable
+pins of 637 clock gates (the four controller gates tie theirs low) on the
+extracted wires, and passes at every corner:
+
+=======  ======================  ======================  ======================
+Corner   cclk fall (4,715 ps)    lclk fall (5,000 ps)    cclk rise (10,000 ps)
+=======  ======================  ======================  ======================
+slow     2,783.0 ps              2,532.0 ps              4,464.4 ps
+typical  2,312.4 ps              2,059.8 ps              3,923.2 ps
+fast     2,035.3 ps              1,786.8 ps              3,626.9 ps
+=======  ======================  ======================  ======================
+
+Utilization (47.98%), SLVT share (11.75% of 74,978 cells), the four-state
+reset check (27,457 samples), scan shift (26 chains, 818 shift cycles),
+the clock-controller simulations and ``make link_epoch`` pass on the
+database of section 6. The clock report fails: cclk skew 192.6, 165.5 and
+153.2 ps at slow, typical and fast against 80 ps, insertion 455.9 ps at
+slow against 350 ps, tclk 192.6 ps of skew in shift and 317.2 ps in
+capture (run 15: cclk 136.1 ps, 381.5 ps). The hand-off views of section
+6's database were built and passed their checks (LEF 2,122 pins; model 64
+arcs within 2 ps, worst 0.94 ps); those of section 7 were not built.
+
+9. Clock-tree stage changes for the slew rows (083c766)
+=======================================================
+
+Sign-off's two open slew rows of run 15 are the scan enable pins of the
+miss table's clock gates (signal slew) and the leaf nets of the miss
+table's gate copies (clock slew). Both were read on run 16's clock-tree
+database with placement estimates at SS (``5_cts``, flow's own timer), and
+``083c766`` changes the clock-tree stage (``flow/cts.tcl``, section "Clock
+trees" of ``flow/config.tcl``). The stage was run alone on a copy of run
+16's placement (``openroad flow/cts.tcl`` at 4 threads, without the hold
+sessions of the other modes that ``make cts`` adds), and read with the
+same scripts:
+
+==============================================  ==================  ==================
+Figure (placement estimates, SS)                Run 16 (043f8b1)    083c766
+==============================================  ==================  ==================
+lclk controller gates' tie nets, slew           389.4, 373.9 ps     0.2 ps
+worst scan enable net reaching a clock gate     217.0 ps            101.3 ps
+scan enable nets split / buffers added          \-                  20 / 122
+worst register clock pin behind a clock gate    68.9 ps             51.6 ps
+clock gate copies sized up                      \-                  48 (x5, x5p33DC)
+cclk skew / insertion (clock report, slow)      126.5 / 429.2 ps    126.5 / 426.4 ps
+hold buffers of the stage (func)                2,604               2,611
+setup after the stage's repair                  +0.076 ps           +0.076 ps
+==============================================  ==================  ==================
+
+The tie cells of the lclk controller's two clock gates stayed where
+global placement put them when the stage moved the controller beside its
+clock pin, about 227 um away; they now follow it. The scan enable nets are
+split by place into groups of about 12 loads, each behind a BUFx6f at its
+centre, before the stage's repair; the gate copies had joined their
+originals' nets, one of them with 231 loads (1,137 ps). Gate copies whose
+register pins read over 50 ps take the next larger clock gate until they
+read under it. A first try that gave every miss-table copy ICGx6p67DC or
+ICGx8DC by name read 42 to 43 and 36 to 38 ps at the same pins, but the
+RAM hanging then came out differently, two tag RAMs 107 and 120 ps after
+their target, and cclk skew read 169.4 ps at slow; so the sizing runs
+after the tree and the RAMs' nets, and only where a leaf reads over its
+bound. These are estimates: the routed figures are those of the run that
+builds this stage, which had not been routed when this was written.
+
+10. Run 17, started
+===================
+
+Run 17 is the same RTL with the clock-tree stage of ``083c766``: ``make
+cts`` and then ``make route`` (``THREADS=8``, ``ROUTE_THREADS=10``) in a
+build folder of its own, seeded with run 16's stages to the placement,
+which read "inputs unchanged". Its clock-tree stage moved 4 tie cells,
+split 20 scan enable nets with 122 buffers, sized 48 gate copies and put
+in 2,611 hold buffers; it reads -5.2 ps of setup at SS (-0.044 ns total)
+and +10.0 ps of hold at FF in func, as run 16 did. Its repair on global
+routes started at 20:49 and had not ended when this record was written;
+its route, ECO round, swaps, finish and sign-off have not run.

@@ -39,7 +39,12 @@ attempt with 3 shorts; its swaps row is the swap stage on run 14's
 database with the round of 7727558 (``build/flow14r``, 2b9b964), read by
 a sign-off of slack, electrical and clocks only; its make signoff row
 is the whole ``make signoff`` from a clean checkout at 2b9b964, whose
-figures equal it.
+figures equal it. Run 16's RTL is that of 9b19c0f, built at 043f8b1; its
+"swaps, no ECO" row is the sign-off of its routed database after the swap
+stage and finish with ``ECO_MODES=`` empty (``build/flow16s``, 216e3a9):
+setup at SS in func, the worst hold (shift at FF), and the detailed
+route's violations. Run 17 is the same RTL with the clock-tree stage of
+083c766.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -83,6 +88,9 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 15   b1dfa6a   swaps            +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
 15   b1dfa6a   make signoff     +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
 16   working   clock tree       -5.3        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
+16   working   global route     -71.6       \-          -9.3       67              \-     \-         r16_reset_edges.rst
+16   working   swaps, no ECO    -44.1       \-          -100.8     67              0      \-         r16_reset_edges.rst
+17   working   clock tree       -5.2        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew

@@ -24,14 +24,29 @@ response RFs in the east region.
 The design is **not signed off**. The RTL at this commit counts transmit
 credits and passes export beats from the first edge after their reset port
 rises, and holds the lclk half's requests while the cclk reset that steps
-the epoch is seen (specification sections 8.1 and 8.3). No layout of this
-RTL has been routed: run 16 (`runs/r16_reset_edges.rst`) built it from an
-empty folder through the clock tree, its repair on global routes had not
-ended when this was written, and its detailed route has not run. Every routed figure and sign-off verdict below is of the RTL before it
-(run 15, 2b9b964), so the layout is older than the RTL and sign-off's
-equiv, rtl and gatesim checks would not hold on it. The scan enable check
-(`make scan_enable`, `constraints/scan_enable.sdc`) has read only a placed
-database with placement estimates, and its routed figure is a pending row.
+the epoch is seen (specification sections 8.1 and 8.3). Run 16
+(`runs/r16_reset_edges.rst`) built this RTL from an empty folder and routed
+it with 0 violations; it has had no ECO round, since the round's detailed
+route needs about 36 GB to itself and was ended by the out-of-memory killer
+when it shared the machine. Its swap stage and finish with `ECO_MODES=`
+empty, at 216e3a9 (`make finish FLOW=build/flow16s ECO_MODES=`, `signoff
+run signoff/berwick_pac.toml -D flow=build/flow16s --out
+build/signoff/full16s`), give **SIGNOFF FAIL**: drc, lvs, routing, equiv,
+rtl, gatesim and the other layout and function groups pass; slack fails on
+setup at SS (-44.1 ps, 40 endpoints), on hold in shift (-100.8 ps at FF, on
+the response RF's write-pointer synchronizer, 15 endpoints), on the `ltx_`
+output hold in shift (-16.9 ps at FF) and on one func hold endpoint (-1.7
+ps at FF), the misses that the ECO round's repair is for, which has not run
+on this layout; electrical is open on
+signal slew (18 pins, 0.534 ns at SS); record fails against the figures
+recorded for run 13 (excepted endpoints, hold slack, wire length); clock
+slew now passes, so its pending row is removed. The scan enable check on its extracted wires
+passes at every corner (fall at the last cclk SE pin 2,783.0 ps at SS
+against 4,715 ps, lclk 2,532.0 ps against 5,000 ps, rise 4,464.4 ps
+against 10,000 ps). Run 17 is the same RTL with the clock-tree changes of
+083c766, for the slew rows; it had reached its repair on global routes
+when this was written. The figures in the table below are those of the
+RTL before this one (run 15, 2b9b964, and run 13 with its ECO round).
 
 The latest whole sign-off of the earlier RTL is run 15's,
 `make signoff` from a clean checkout at 2b9b964 (below); before it, the one
