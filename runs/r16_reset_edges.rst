@@ -191,6 +191,10 @@ record failed; electrical was open. The sign-off command took about 30
 minutes; its figures line gives 61,870 cells at synthesis, 187.28 mW on
 the bench workload and -44.1 ps and -100.8 ps as setup and hold slack.
 
+``runs/r16_final.png`` is this database's final DEF with fill, drawn by
+``flow/layout_image.py``, and ``runs/r16_signoff_excerpt.txt`` holds the
+group lines, failed items and verdict of this sign-off.
+
 8. Own checks on the routed wires
 =================================
 

@@ -14,12 +14,12 @@ register stages. The block is one flat level, `berwick_pac`, in ASAP7 at
 1.06 GHz, with 23 SRAM macros and four clocks (cclk, lclk, pclk, tclk) in
 three modes (func, shift, capture).
 
-![Routed layout of run 13](runs/r13_final.png)
+![Routed layout of run 16](runs/r16_final.png)
 
-The picture is drawn by `flow/layout_image.py` from run 13's final database
-with fill (`6_final.def`): the bank field with its two interleaved RAM rows,
-the tag RAMs in the middle band, the queue RF in the west region and the
-response RFs in the east region.
+The picture is drawn by `flow/layout_image.py` from run 16's final database
+with fill (`build/flow16s/6_final.def`, 216e3a9): the bank field with its two
+interleaved RAM rows, the tag RAMs in the middle band, the queue RF in the
+west region and the response RFs in the east region.
 
 The design is **not signed off**. The RTL at this commit counts transmit
 credits and passes export beats from the first edge after their reset port
