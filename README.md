@@ -237,18 +237,17 @@ ps at 15 pins against 102.8 ps), but the 49-load scan enable net grew to
 took the `ltx_` output hold to -3.8 ps at 9 endpoints. At 7727558 the
 round runs without the resistance-aware layers again, as at 8d568a7.
 
-Setup and the `ltx_` output hold pass after the swap stage on run 14's
-database with the round of 7727558 (sign-off of slack, electrical and
-clocks only, 2b9b964; run 15 record section 5), and their pending rows are
-removed; a whole `make signoff` with the stage has not ended yet. Open
-(`signoff/pending`): signal slew, most of it the scan enable pins of
-miss-table clock gates on one net that the round routes again (0.520 ns
-at 40 pins at 8d568a7; 0.887 ns at 120 in run 14; 0.845 ns at 122 with
-the swaps); clock slew on miss-table leaf nets (67.6 ps at 15 pins in run
-14; 75.0 ps at 12 with the swaps; 102.8 ps at 13 at 8d568a7); cclk skew (the RAM clock pins against the
-registers) and insertion at SS, and tclk in shift and capture; `make
-signoff` from a clean checkout ran whole once (run 14) and ended in SIGNOFF
-FAIL, so a signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
+Setup and the `ltx_` output hold passed after the swap stage on run 14's
+database with the round of 7727558 (run 15). On the current RTL, run 16
+without an ECO round misses setup (-44.1 ps at SS) and hold in shift
+(-100.8 ps at FF) at sign-off, and the ECO round, which repairs setup and
+hold on the extracted wires, has not run on it. Open (`signoff/pending`):
+signal slew (run 16: 18 pins on data
+nets, 0.534 ns; run 15 with its round: 122 pins, 0.845 ns, most of them
+the scan enable pins of miss-table clock gates on one net that the round
+routed again); cclk skew and insertion at SS, and tclk in shift and
+capture (own clock report). Clock slew passes in run 16 and its row is
+removed. A signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
 
