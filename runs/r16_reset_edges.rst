@@ -131,8 +131,8 @@ setup at SS and +1.4 ps of hold at FF after repair, with 176 cells added
 and 3,547 nets changed. The shift session's detailed route met DRT-1231 on
 ``u_bank_0.u_data_2.write_data[19]`` (D) 10% into its first pass, and the
 process was then ended by the kernel's out-of-memory killer at 31 GB,
-while the sign-off of section 6, the hand-off views and run 17's
-clock-tree stage ran beside it. The round was not run again: run 17
+while the sign-off of section 6, the own checks and run 17's repair on
+global routes, just started, ran beside it. The round was not run again: run 17
 (section 9) takes the machine's memory for its own route, and an ECO round
 needs about 36 GB to itself.
 
