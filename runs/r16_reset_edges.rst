@@ -274,5 +274,11 @@ which read "inputs unchanged". Its clock-tree stage moved 4 tie cells,
 split 20 scan enable nets with 122 buffers, sized 48 gate copies and put
 in 2,611 hold buffers; it reads -5.2 ps of setup at SS (-0.044 ns total)
 and +10.0 ps of hold at FF in func, as run 16 did. Its repair on global
-routes started at 20:49 and had not ended when this record was written;
-its route, ECO round, swaps, finish and sign-off have not run.
+routes ran from 20:49 to 21:55 (1 h 6 min): the first global route
+overflowed on 16 gcell edges (run 16: 67); before repair setup read
+-214.0 ps and hold -63.8 ps; slew repair put in 657 buffers in 365 nets,
+setup repair took -124.5 ps to -0.3 ps (3 endpoints left, 651 cells
+resized, 524 of them threshold voltage, 51 buffers, 8 copies) and hold
+repair ended at +5.1 ps. Run 16 ended that stage at -71.6 and -9.3 ps.
+Its detailed route started at 21:55 and had not ended when this record
+was written; its ECO round, swaps, finish and sign-off have not run.

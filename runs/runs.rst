@@ -91,6 +91,7 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 16   working   global route     -71.6       \-          -9.3       67              \-     \-         r16_reset_edges.rst
 16   working   swaps, no ECO    -44.1       \-          -100.8     67              0      \-         r16_reset_edges.rst
 17   working   clock tree       -5.2        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
+17   working   global route     -0.3        \-          +5.1       16              \-     \-         r16_reset_edges.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
