@@ -44,8 +44,9 @@ slew now passes, so its pending row is removed. The scan enable check on its ext
 passes at every corner (fall at the last cclk SE pin 2,783.0 ps at SS
 against 4,715 ps, lclk 2,532.0 ps against 5,000 ps, rise 4,464.4 ps
 against 10,000 ps). Run 17 is the same RTL with the clock-tree changes of
-083c766, for the slew rows; it had reached its repair on global routes
-when this was written. The figures in the table below are those of the
+083c766, for the slew rows; its repair on global routes ended at -0.3 ps
+of setup and +5.1 ps of hold (run 16: -71.6 and -9.3 ps), and its detailed
+route was running when this was written. The figures in the table below are those of the
 RTL before this one (run 15, 2b9b964, and run 13 with its ECO round).
 
 The latest whole sign-off of the earlier RTL is run 15's,
