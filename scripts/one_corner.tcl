@@ -24,6 +24,19 @@ proc load_one_corner {odb mode corner} {
   if {![file exists $spef] || [file mtime $spef] < [file mtime $odb]} {
     set spef build/checks/[file rootname [file tail $odb]].spef
   }
+  # A net named as an instance loses its wires when the SPEF is read back
+  # (STA-1652), so such a database is not timed at all.
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "[llength $clashes] nets bear an instance's name and would lose\
+      their extracted wires, first [lindex $clashes 0]"
+  }
   routed_parasitics $odb $spef
   return "extracted ([file tail $spef])"
 }
