@@ -129,8 +129,9 @@ GDS_PATHS := $(shell tclsh <<< 'source flow/config.tcl; puts [join [lmap vt [con
 
 # ECO_MODES lists the modes of ECO rounds on the routed database, for
 # example "func shift". Each round repairs on the extracted wires; the
-# round of the last mode routes every round's changes in detail, which
-# needs about 36 GB at this size and about 1 h 20 min. The default runs
+# round of the last mode routes the whole design again in detail from its
+# guides (eco_route_all in flow/eco.tcl), which needs about 36 GB at this
+# size; the first route took 1 h 2 min at ROUTE_THREADS=10. The default runs
 # the func round, then the shift round, which routes both; ECO_MODES= (empty)
 # passes the routed database through unchanged, as in releases 1.0 and 1.1.
 # The list is part of the stage's hash, so a change of it runs the stage

@@ -439,16 +439,41 @@ foreach name $changed_names {
     lappend changed_insts $inst
   }
 }
-set crossing 0
-foreach net [eco_crossing_nets $block $changed_insts 40 2000] {
-  if {![llength [$net getGuides]]} {
-    error "kept nets across changed cells: [$net getName] has no guides"
+# Takes the nets off their wires, keeping their guides; returns how many.
+proc eco_strip {nets why} {
+  foreach net $nets {
+    if {![llength [$net getGuides]]} {
+      error "$why: [$net getName] has no guides"
+    }
+    odb::dbWire_destroy [$net getWire]
   }
-  odb::dbWire_destroy [$net getWire]
-  incr crossing
+  return [llength $nets]
 }
+set crossing [eco_strip [eco_crossing_nets $block $changed_insts 40 2000] "kept nets across changed cells"]
 puts $report "changed cells [llength $changed_insts]; kept nets across them taken off their wires: $crossing"
 flush $report
+
+# Route from the guides
+# Routing beside kept wires serves a small change. In run 17's round (526
+# changed cells, 2,023 nets routed again, 76,756 kept) the route stood at
+# 8,619 violations from its sixth pass to its tenth, since a kept net has
+# no guides and is not moved, and three of its five attempts stopped on
+# DRT-1231 at pins of unchanged nets; the same database's first route had
+# ended at 0 in eight passes (1 h 2 min). With eco_route_all set, every
+# signal net loses its wires and keeps its guides, and the route runs as the
+# first route did, to the full count of passes from its first attempt.
+set eco_route_all 1
+if {$eco_route_all} {
+  set wired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend wired $net
+    }
+  }
+  set stripped [eco_strip $wired "route from the guides"]
+  puts $report "route from the guides: $stripped nets taken off their wires"
+  flush $report
+}
 
 # Trunk rule on kept nets
 # Read back from the routed database, the router holds the M1 pins of the
@@ -527,7 +552,7 @@ proc eco_restore {net saved_guides} {
   }
 }
 for {set attempt 1} {1} {incr attempt} {
-  set iterations [expr {$attempt < $eco_route_attempts ? $eco_route_first_iterations : $route_end_iteration}]
+  set iterations [expr {$attempt < $eco_route_attempts && !$eco_route_all ? $eco_route_first_iterations : $route_end_iteration}]
   file delete -force $reports/eco_drc.rpt
   if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
                  -droute_end_iter $iterations -verbose 1} message]} {
