@@ -280,5 +280,159 @@ overflowed on 16 gcell edges (run 16: 67); before repair setup read
 setup repair took -124.5 ps to -0.3 ps (3 endpoints left, 651 cells
 resized, 524 of them threshold voltage, 51 buffers, 8 copies) and hold
 repair ended at +5.1 ps. Run 16 ended that stage at -71.6 and -9.3 ps.
-Its detailed route started at 21:55 and had not ended when this record
-was written; its ECO round, swaps, finish and sign-off have not run.
+Its first detailed route was ended with the session that ran it, 18
+minutes in; it was started again from the saved repair at 23:37 (``make
+signoff FLOW=build/flow17`` at ``ae0fda8``, every earlier stage "inputs
+unchanged") and ended with 0 violations in eight passes (32,660 after the
+first, then 6,542, 5,477, 215, 9, 1, 1 and 0), its detailed route taking
+1 h 2 min at a peak of 34.2 GB.
+
+11. Run 17's ECO round, stopped
+===============================
+
+The default round (``ECO_MODES=func shift``) followed at ``ae0fda8``.
+From the extracted wires of the routed database:
+
+=======  ==================================  ==================================
+Session  Before repair (SS setup, FF hold)   After repair, before routing
+=======  ==================================  ==================================
+func     -80.6 ps, -13.2 ps                  -31.9 ps, +5.0 ps
+shift    +7,126.5 ps, -54.5 ps               +7,126.5 ps, +5.1 ps
+=======  ==================================  ==================================
+
+The func session added 176 cells and changed 1,077 nets; shift added 80
+and changed 160. The shift session then took 526 changed cells' nets and
+793 kept nets across them off their wires and routed 2,023 nets with
+their guides beside 76,756 nets that kept their wires with their guides
+cleared. Attempts 1 and 2 stopped on DRT-1231 in their first passes
+(``u_bank_3.pin[89]`` SE, then ``u_bank_3.pin[832]`` SI, nets that no
+session changed); attempt 3 ran its ten passes from 31,003 violations to
+8,619, and stood at 8,619 from the sixth pass to the tenth (4,522 shorts,
+2,742 end-of-line keep-outs, 453 metal spacing and others, spread over
+the core); attempt 4, with the 4,423 nets of those violations routed
+again, stopped on DRT-1231 at ``u_bank_3.plru[116]`` SI in its third
+pass; attempt 5, the last, stood at 38,182 violations half-way through its
+first pass at 02:46, when it was stopped, 2 h 4 min after the route
+ended at 00:42. A kept net has no guides and is not moved, so a violation between
+two kept wires, or between a kept wire and a new one with no room, stays.
+``71d234f`` changes the round's route to the first route's way: every
+signal net loses its wires and keeps its guides, and the route runs to the
+full count of passes; it has not been run.
+
+12. Nets named as instances
+===========================
+
+The round's sessions each printed STA-1652 a thousand times (the
+message's limit) on reading the SPEF: ``pin se_split27695:86 not found``
+and the like. The clock-tree stage names the scan enable split buffers
+and their nets with one prefix, and 94 nets came out with a buffer's name
+(run 17's routed database). OpenSTA reads ``NAME:N`` as a pin of the
+instance NAME when there is one, so those nets' own wires and their
+coupling to neighbours were dropped: in the ECO round, the scan enable
+split nets had partial wires in shift, where the flow's constraints leave
+the scan enable free, and their neighbours lost the coupling. ``978a0bf``
+renames such nets with a suffix in the finish stage, before the final
+layout is written (94 renamed on run 17's routed database, 0 clashes
+after), and ``scripts/one_corner.tcl`` refuses to time a routed database
+with a clash: on run 17's ``6_route.odb`` the clock report then stops with
+"94 nets bear an instance's name and would lose their extracted wires".
+Run 16 had no split, so none of its figures are touched.
+
+13. Run 17 without an ECO round: swaps, finish and sign-off
+===========================================================
+
+With the round stopped, the swap stage and finish ran on the routed
+database with ``ECO_MODES=`` empty (``make finish FLOW=build/flow17
+ECO_MODES= THREADS=8 ROUTE_THREADS=10``, files of ``71d234f``; the pass-
+through ECO stage does not read ``flow/eco.tcl``). The finish stage renamed
+94 nets (section 12).
+
+=============================  =====================  =====================
+Flow's own timer, extracted    Before swaps           After swaps
+=============================  =====================  =====================
+func setup, SS                 -80.6 ps               -23.9 ps (-0.105 ns)
+func hold, FF                  -13.2 ps               -9.0 ps
+shift hold, FF                 -54.8 ps               -47.9 ps
+cells swapped                  \-                     2,477 to SL (setup),
+                                                      138 slower (hold)
+=============================  =====================  =====================
+
+The shift hold misses are the first stages of the link's pointer and
+control synchronizers, whose paths hold only an inverter and the flop
+itself, so the swap stage finds no cell to make slower; their repair is
+the ECO round's hold buffers.
+
+``signoff run signoff/berwick_pac.toml -D flow=build/flow17 --out
+build/signoff/full17`` gave **SIGNOFF FAIL**, 25 groups passing (drc,
+lvs, routing, ir, parasitics, equiv, gatesim, rtl, bench, coverage,
+mutants, crossings among them), slack, clocks and record failing and
+electrical open (``runs/r17_signoff_excerpt.txt``):
+
+==========================  ======================================  ======================
+Item                        Run 17 without a round                  Run 16 without a round
+==========================  ======================================  ======================
+setup, SS                   -23.9 ps, 9 endpoints, ``u_miss``       -44.1 ps, 40 endpoints
+                            ``s4_vertex`` to a row clock gate's
+                            enable
+hold, func, FF              -18.8 ps, 11 endpoints (``scan_in`` to  -1.7 ps
+                            a bank flop's SI)
+hold, func, TT              -0.4 ps, 2 endpoints                    passed
+hold, shift, FF             -47.9 ps, 23 endpoints (link            -100.8 ps
+                            synchronizers' first stages)
+``ltx_`` output hold        passed                                  -16.9 ps
+signal slew, SS             93 pins on 16 nets, 0.524 ns            18 pins, 0.534 ns
+clock slew, TT              6 pins, 76.4 ps against 60 ps           passed
+                            (``u_bank_3.pin`` registers)
+port skew, cclk             65.2 ps at SS against 47.15 ps, 4 of    passed
+                            3,514 port registers
+                            (``u_bank_3.pin``)
+record                      4 items against run 13's recorded       4 items
+                            figures
+==========================  ======================================  ======================
+
+The 93 slew pins lie on 16 data nets driven by placement and repair
+buffers (one BUFx16f net with 24 of its 26 loads over), none on a scan
+enable net or a split buffer's net. The clock slew and port skew misses
+are in bank 3's pin-array registers, whose gated leaves come last on the
+cclk tree (section 14). So the split and the sizing of ``083c766`` ended
+the scan enable nets' part of the slew rows, but run 17 reads worse than
+run 16 on signal slew and on the clocks group; neither round of repair on
+the extracted wires has run on either layout.
+
+14. Run 17's own checks and views
+=================================
+
+``make -k own_checks FLOW=build/flow17`` and ``make handoff`` with
+``make -k handoff_checks`` at ``71d234f``, on the database of section 13:
+utilization (47.98% against 48.0% +/- 0.5), SLVT share (7.38% against
+28%), four-state reset (27,457 samples), scan shift (26 chains, 818 shift
+cycles), both OCC simulations, link_epoch (6,400 trials), the scan enable
+check at every corner and the hand-off checks (LEF and nine Liberty
+models) pass; the clock report fails. The scan enable check, on nets that
+now read back whole:
+
+=========  ==========================  ==========================  ==========================
+Corner     cclk fall (bound 4,715 ps)  lclk fall (bound 5,000 ps)  rise (bound 10,000 ps)
+=========  ==========================  ==========================  ==========================
+slow       2,800.6 ps                  2,632.8 ps                  4,486.3 ps
+typical    2,314.8 ps                  2,086.6 ps                  3,928.8 ps
+fast       2,029.4 ps                  1,773.2 ps                  3,624.5 ps
+=========  ==========================  ==========================  ==========================
+
+The clock report reads cclk skew 207.4, 176.0 and 162.8 ps and insertion
+471.7, 388.3 and 346.6 ps at slow, typical and fast (against 80 and 350
+ps); tclk 207.4 ps of skew in shift and 332.1 ps in capture at slow; lclk
+30.7 ps and 170.4 ps and pclk 17.3 ps and 112.2 ps meet both. Read pin by
+pin at slow in func (extracted wires): the 23 RAMs are clocked from 264.3
+to 380.7 ps, the 13,475 registers from 335.3 ps (1st percentile 345.7,
+median 369.1, 99th percentile 467.7) to 471.7 ps, and of the 297
+registers after 440 ps, 234 are the banks' pin-array registers
+(``u_bank_N.pin``, 120 of them in bank 1). At the clock-tree stage
+(placement estimates) the registers had spread from 340 to 429 ps. The
+cclk skew is thus the RAMs' early hanging (up to 81 ps below the
+registers' first percentile) plus a late tail of gated pin-array leaves
+(about 100 ps above the median); the insertion bound is missed by the
+bulk of the tree as well, whose median register is 19 ps over 350 ps.
+
+``runs/r17_final.png`` is this database's final DEF with fill, drawn by
+``flow/layout_image.py``.

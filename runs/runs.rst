@@ -87,11 +87,14 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 15   b1dfa6a   ECO route        stopped     \-          \-         \-              3      9,744      r15_swap_stage.rst
 15   b1dfa6a   swaps            +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
 15   b1dfa6a   make signoff     +7.1        0           +3.5       8               0      9,744      r15_swap_stage.rst
-16   working   clock tree       -5.3        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
-16   working   global route     -71.6       \-          -9.3       67              \-     \-         r16_reset_edges.rst
-16   working   swaps, no ECO    -44.1       \-          -100.8     67              0      \-         r16_reset_edges.rst
-17   working   clock tree       -5.2        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
-17   working   global route     -0.3        \-          +5.1       16              \-     \-         r16_reset_edges.rst
+16   9b19c0f   clock tree       -5.3        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
+16   9b19c0f   global route     -71.6       \-          -9.3       67              \-     \-         r16_reset_edges.rst
+16   9b19c0f   swaps, no ECO    -44.1       \-          -100.8     67              0      \-         r16_reset_edges.rst
+17   9b19c0f   clock tree       -5.2        -0.044      +10.0      \-              \-     \-         r16_reset_edges.rst
+17   9b19c0f   global route     -0.3        \-          +5.1       16              \-     \-         r16_reset_edges.rst
+17   9b19c0f   detailed route   -80.6       \-          -54.5      16              0      \-         r16_reset_edges.rst
+17   9b19c0f   ECO route        stopped     \-          \-         \-              8,619  \-         r16_reset_edges.rst
+17   9b19c0f   swaps, no ECO    -23.9       -0.105      -47.9      16              0      \-         r16_reset_edges.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew

@@ -14,40 +14,50 @@ register stages. The block is one flat level, `berwick_pac`, in ASAP7 at
 1.06 GHz, with 23 SRAM macros and four clocks (cclk, lclk, pclk, tclk) in
 three modes (func, shift, capture).
 
-![Routed layout of run 16](runs/r16_final.png)
+![Routed layout of run 17](runs/r17_final.png)
 
-The picture is drawn by `flow/layout_image.py` from run 16's final database
-with fill (`build/flow16s/6_final.def`, 216e3a9): the bank field with its two
+The picture is drawn by `flow/layout_image.py` from run 17's final database
+with fill (`build/flow17/6_final.def`, 71d234f): the bank field with its two
 interleaved RAM rows, the tag RAMs in the middle band, the queue RF in the
 west region and the response RFs in the east region.
 
 The design is **not signed off**. The RTL at this commit counts transmit
 credits and passes export beats from the first edge after their reset port
 rises, and holds the lclk half's requests while the cclk reset that steps
-the epoch is seen (specification sections 8.1 and 8.3). Run 16
-(`runs/r16_reset_edges.rst`) built this RTL from an empty folder and routed
-it with 0 violations; it has had no ECO round, since the round's detailed
-route needs about 36 GB to itself and was ended by the out-of-memory killer
-when it shared the machine. Its swap stage and finish with `ECO_MODES=`
-empty, at 216e3a9 (`make finish FLOW=build/flow16s ECO_MODES=`, `signoff
-run signoff/berwick_pac.toml -D flow=build/flow16s --out
-build/signoff/full16s`), give **SIGNOFF FAIL**: drc, lvs, routing, equiv,
-rtl, gatesim and the other layout and function groups pass; slack fails on
-setup at SS (-44.1 ps, 40 endpoints), on hold in shift (-100.8 ps at FF, on
-the response RF's write-pointer synchronizer, 15 endpoints), on the `ltx_`
-output hold in shift (-16.9 ps at FF) and on one func hold endpoint (-1.7
-ps at FF), the misses that the ECO round's repair is for, which has not run
-on this layout; electrical is open on
-signal slew (18 pins, 0.534 ns at SS); record fails against the figures
-recorded for run 13 (excepted endpoints, hold slack, wire length); clock
-slew now passes, so its pending row is removed. The scan enable check on its extracted wires
-passes at every corner (fall at the last cclk SE pin 2,783.0 ps at SS
-against 4,715 ps, lclk 2,532.0 ps against 5,000 ps, rise 4,464.4 ps
-against 10,000 ps). Run 17 is the same RTL with the clock-tree changes of
-083c766, for the slew rows; its repair on global routes ended at -0.3 ps
-of setup and +5.1 ps of hold (run 16: -71.6 and -9.3 ps), and its detailed
-route was running when this was written. The figures in the table below are those of the
-RTL before this one (run 15, 2b9b964, and run 13 with its ECO round).
+the epoch is seen (specification sections 8.1 and 8.3). Run 17
+(`runs/r16_reset_edges.rst`, sections 10 to 14) built this RTL with the
+clock-tree changes of 083c766 and routed it with 0 violations. Its ECO
+round, which repairs setup and hold on the extracted wires, did not
+converge: its route beside the kept wires stood at 8,619 violations and
+stopped three times on DRT-1231, and was stopped after 2 h 4 min. 71d234f
+makes the round route the whole design again from its guides, as the first
+route did (0 violations in eight passes); that has not run. The layout
+signed off is run 17's routed database with the swap stage and finish and
+no round (`make finish FLOW=build/flow17 ECO_MODES=` at 71d234f, `signoff
+run signoff/berwick_pac.toml -D flow=build/flow17 --out
+build/signoff/full17`): **SIGNOFF FAIL**, 25 groups passing (drc, lvs,
+routing, ir, parasitics, equiv, gatesim, rtl, bench, coverage, mutants and
+crossings among them). Slack fails on setup at SS (-23.9 ps, 9 endpoints),
+on hold in shift (-47.9 ps at FF, the link synchronizers' first stages,
+23 endpoints) and on hold in func and capture (-18.8 ps at FF, 11
+endpoints; -0.4 ps at TT), the misses that the ECO round is for; clocks
+fails on clock slew (6 pins, 76.4 ps against 60 ps) and port skew (cclk,
+65.2 ps against 47.15 ps, 4 registers), both in bank 3's pin-array
+registers, which passed in run 16; electrical is open on signal slew (93
+pins on 16 data nets, 0.524 ns at SS); record fails against the figures
+recorded for run 13. Signal slew, clock slew and port skew have pending
+rows; slack and record have none. The excerpt is
+`runs/r17_signoff_excerpt.txt`. Of the own checks at the same commit,
+utilization, SLVT share (7.38%), four-state reset, scan shift, the OCC
+simulations, link_epoch and the scan enable check pass (fall at the last
+cclk SE pin 2,800.6 ps at SS against 4,715 ps, lclk 2,632.8 ps against
+5,000 ps, rise 4,486.3 ps against 10,000 ps); the clock report fails (cclk
+skew 207.4 ps and insertion 471.7 ps at slow); the hand-off views and
+their checks pass. 978a0bf renames in the finish stage the 94 nets that
+the clock-tree stage gave a split buffer's name, which lost their wires
+when the SPEF was read back, and the own checks refuse a routed database
+that still has such a net. The figures in the table below are those of
+the RTL before this one (run 15, 2b9b964, and run 13 with its ECO round).
 
 The latest whole sign-off of the earlier RTL is run 15's,
 `make signoff` from a clean checkout at 2b9b964 (below); before it, the one
@@ -239,16 +249,16 @@ took the `ltx_` output hold to -3.8 ps at 9 endpoints. At 7727558 the
 round runs without the resistance-aware layers again, as at 8d568a7.
 
 Setup and the `ltx_` output hold passed after the swap stage on run 14's
-database with the round of 7727558 (run 15). On the current RTL, run 16
-without an ECO round misses setup (-44.1 ps at SS) and hold in shift
-(-100.8 ps at FF) at sign-off, and the ECO round, which repairs setup and
-hold on the extracted wires, has not run on it. Open (`signoff/pending`):
-signal slew (run 16: 18 pins on data
-nets, 0.534 ns; run 15 with its round: 122 pins, 0.845 ns, most of them
-the scan enable pins of miss-table clock gates on one net that the round
-routed again); cclk skew and insertion at SS, and tclk in shift and
-capture (own clock report). Clock slew passes in run 16 and its row is
-removed. A signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
+database with the round of 7727558 (run 15). On the current RTL, run 17
+without an ECO round misses setup (-23.9 ps at SS) and hold in shift
+(-47.9 ps at FF) and func (-18.8 ps at FF) at sign-off, and the ECO
+round, which repairs setup and hold on the extracted wires, has not
+completed on it. Open (`signoff/pending`): signal slew (run 17: 93 pins
+on data nets, 0.524 ns; run 15 with its round: 122 pins, 0.845 ns, most
+of them the scan enable pins of miss-table clock gates on one net that
+the round routed again); clock slew and port skew at bank 3's pin-array
+registers (run 17); cclk skew and insertion at SS, and tclk in shift and
+capture (own clock report). A signed-off build from a clean checkout is still open. The two mutants that the bench cannot catch at the
 ports and an unchecked bound of the bench are listed in
 `doc/design_review.rst` section 6.
 
