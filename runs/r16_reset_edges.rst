@@ -436,3 +436,19 @@ bulk of the tree as well, whose median register is 19 ps over 350 ps.
 
 ``runs/r17_final.png`` is this database's final DEF with fill, drawn by
 ``flow/layout_image.py``.
+
+15. Run 17's ECO round with the route from the guides (71d234f)
+================================================================
+
+The default round ran again at ``71d234f`` in a folder of its own,
+``build/flow17e``, seeded with copies of run 17's stages to the route
+(``make signoff FLOW=build/flow17e THREADS=8 ROUTE_THREADS=10``, every
+earlier stage "inputs unchanged"), from 03:57. Its func and shift repair
+gave the figures of section 11 again. The shift session then took 76,756
+nets off their wires and routed all 78,779 from their guides: 0
+violations after six passes (33,458, 6,547, 5,180, 295, 1, 0), 1 h 19 min
+at a peak of 37.1 GB, in one attempt with no DRT-1231. Read on its own
+extraction, the shift session ends at +18.1 ps of hold at SS and +3.9 ps
+at FF. The stage ended at 05:28; its swaps, finish, sign-off, own checks
+and views were running when this record was written, and none of their
+figures is known here.

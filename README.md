@@ -31,7 +31,10 @@ round, which repairs setup and hold on the extracted wires, did not
 converge: its route beside the kept wires stood at 8,619 violations and
 stopped three times on DRT-1231, and was stopped after 2 h 4 min. 71d234f
 makes the round route the whole design again from its guides, as the first
-route did (0 violations in eight passes); that has not run. The layout
+route did (0 violations in eight passes). With it the round routed with
+0 violations in six passes and ended shift hold at +3.9 ps at FF (record
+section 15, `build/flow17e`); its swaps, finish and sign-off had not
+ended when this was written. The layout
 signed off is run 17's routed database with the swap stage and finish and
 no round (`make finish FLOW=build/flow17 ECO_MODES=` at 71d234f, `signoff
 run signoff/berwick_pac.toml -D flow=build/flow17 --out
