@@ -449,6 +449,86 @@ nets off their wires and routed all 78,779 from their guides: 0
 violations after six passes (33,458, 6,547, 5,180, 295, 1, 0), 1 h 19 min
 at a peak of 37.1 GB, in one attempt with no DRT-1231. Read on its own
 extraction, the shift session ends at +18.1 ps of hold at SS and +3.9 ps
-at FF. The stage ended at 05:28; its swaps, finish, sign-off, own checks
-and views were running when this record was written, and none of their
-figures is known here.
+at FF. The stage ended at 05:28. Its swaps were stopped by the end of a
+working session and ran again with ``make signoff FLOW=build/flow17e
+THREADS=8 ROUTE_THREADS=10`` at ``0094a3e`` (every stage to the round
+"inputs unchanged"), from 14:29 to 15:41 of the next session.
+
+Swaps and finish. Read on the round's extraction, func setup at SS stood
+at -83.1 ps before the swaps; 1,150 cells went to SL and it ended at
+-11.5 ps (TNS -18.8 ps), with hold +25.5 ps at SS and +4.9 ps at FF; the
+shift session moved 13 cells one flavour slower for hold (+4.9 ps at FF).
+SL share 5.94%. The finish report gives the same figures.
+
+Sign-off (``build/signoff/full17e``, excerpt
+``runs/r17e_signoff_excerpt.txt``): **SIGNOFF FAIL**, 24 groups passing.
+
+==========================  ===============================================
+Group                       Result
+==========================  ===============================================
+slack                       FAIL: setup -11.5 ps at SS in func and capture,
+                            5 endpoints (18.8 ps in all), the enables of the
+                            miss table's row clock gate and its copies and
+                            one ``s4_handle`` register; hold passes in every
+                            mode and corner (worst +4.9 ps)
+drc                         FAIL: one V1.S.2 marker (corner-to-corner
+                            spacing of two V1 cuts) at (303.11, 90.89) um, on
+                            the cclk leaf net below ``cclk_root_level1_438``;
+                            the deck read 175 of the die's 875 windows
+record                      FAIL: setup, excepted endpoints and wire length
+                            differ from run 13's recorded figures
+clocks                      OPEN: clock slew 77.1 ps at TT at 6 register pins;
+                            cclk port skew 66.0 ps at SS (61.0 TT, 59.1 FF)
+                            against 47.15 ps, 4 of 3,514 registers
+electrical                  OPEN: signal slew at 4 pins at SS (2 at TT and
+                            FF), worst 0.383 ns at ``place21134/A``
+others                      pass, lvs, routing, ir, parasitics, equiv,
+                            gatesim, rtl, bench, coverage, mutants and
+                            crossings among them
+==========================  ===============================================
+
+The clock slew and port skew misses are one cause: the leaf buffer
+``cclk_root_leaf_123`` stands at x = 47 um beside seven registers and
+also drives six pin-array registers of banks 2 and 3 at x = 70 um, 23 um
+away; their wire adds 22 to 25 ps and their slew reads 80.7 to 82.1 ps at
+SS. The setup misses are on the enable of the row clock gate: it leaves
+``place15608`` at x = 105 um, runs to ``place15604`` and ``place15602``
+at x = 202 to 204 um and comes back to the gates at x = 148 to 184 um
+(59 ps of wire at the last pin). The signal slew pins are far loads of two
+long nets (``net21146``, a BUFx24 reaching 100 um; ``net32051``, a BUFx2
+reaching 120 um) that the round's route made longer than the estimates
+it repaired on.
+
+Own checks at the same commit: utilization (47.98%), SLVT share (5.94%
+of 75,045 cells), scan enable, four-state reset (27,457 samples), scan
+shift (26 chains, 818 cycles), the OCC simulations and ``link_epoch``
+(6,400 trials) pass; the clock report fails (cclk skew 203.4, 174.0 and
+160.9 ps and insertion 467.8, 384.8 and 343.3 ps at slow, typical and
+fast; tclk 203.4 ps skew and 491.7 ps insertion in shift at slow, 327.9
+ps skew in capture). The scan enable's fall reaches the last cclk SE pin
+at 2,830.9 ps at slow against 4,715 ps and the last lclk pin at 2,662.3
+ps against 5,000 ps; the rise settles at 4,513.7 ps against 10,000 ps.
+The hand-off views and their checks pass (LEF: 2,122 pins; model: 64
+arcs of 48 ports within 2 ps, worst 1.02 ps at SS).
+
+16. Last repairs beside the kept wires, stopped
+===============================================
+
+``flow/touch.tcl`` was written for the last misses of section 15 and run
+as a stage between the round and the swaps on ``build/flow17e``. It moved
+the six far registers to the leaf buffers ``cclk_root_leaf_124`` and
+``cclk_root_leaf_178`` (read at SS: 80.7 to 82.1 ps before), fed the five
+gate enables from a new BUFx6f on ``place15608``'s net, took
+``cclk_root_level1_net_438`` off its wires to be routed again, and
+repaired slew (31 buffers on 50 nets): 32 changed cells, 66 changed nets
+and 208 kept nets over changed cells, 275 nets to route. Every other net
+kept its wires. The first route attempt stopped on DRT-1231 at
+``u_bank_3.pin[31]$_SDFFE_PN0P_/SI`` in its third pass; the second, with
+that net routed again, went 6,156, 552, 421, 301, 280 and then stood at
+277 to 280 violations to its 58th pass (Lef58EolKeepOut 95, shorts 91,
+cut spacing 39, metal spacing 30, end-of-line spacing 21), between
+rerouted nets and kept nets, which have no guides and are not moved. It
+was stopped there, as the first round of section 11 was for the same
+reason, and nothing after it ran. The script stays in the tree outside
+the make flow; the layout signed off is that of section 15.
+

@@ -44,7 +44,9 @@ figures equal it. Run 16's RTL is that of 9b19c0f, built at 043f8b1; its
 stage and finish with ``ECO_MODES=`` empty (``build/flow16s``, 216e3a9):
 setup at SS in func, the worst hold (shift at FF), and the detailed
 route's violations. Run 17 is the same RTL with the clock-tree stage of
-083c766.
+083c766; its "ECO, swaps" row is the sign-off of ``build/flow17e`` (the
+ECO round of 71d234f, swaps and finish at 0094a3e, ``build/signoff/full17e``),
+and its "touch route" row the attempt of ``flow/touch.tcl`` on it.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -95,6 +97,8 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 17   9b19c0f   detailed route   -80.6       \-          -54.5      16              0      \-         r16_reset_edges.rst
 17   9b19c0f   ECO route        stopped     \-          \-         \-              8,619  \-         r16_reset_edges.rst
 17   9b19c0f   swaps, no ECO    -23.9       -0.105      -47.9      16              0      \-         r16_reset_edges.rst
+17   9b19c0f   ECO, swaps       -11.5       -0.019      +4.9       16              0      \-         r16_reset_edges.rst
+17   9b19c0f   touch route      stopped     \-          \-         \-              277    \-         r16_reset_edges.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
