@@ -60,7 +60,7 @@ The excerpt is `runs/r17e_signoff_excerpt.txt`. Each of these misses has a
 row in `signoff/pending` with its cause; the rows for setup and drc were
 added after that run, and with them `signoff run signoff/berwick_pac.toml
 -D flow=build/flow17e --only slack,drc,clocks,electrical --out
-build/signoff/pendchk` at the next commit read all four groups OPEN, each
+build/signoff/pendchk` with the rows of this commit read all four groups OPEN, each
 on its rows (SIGNOFF PARTIAL). Record still fails, so the whole verdict
 would stay FAIL; that is reasoned from these groups, not run. Of the own checks at the same commit, utilization
 (47.98%), SLVT share (5.94% of 75,045 cells), the scan enable check (the
@@ -72,7 +72,8 @@ simulations and `link_epoch` pass; the clock report fails (cclk skew
 checks pass. A last repair of these misses with only the changed nets
 routed again beside the kept wires (`flow/touch.tcl`, record section 16)
 was stopped when its route stood at 277 violations; it is outside the
-make flow.
+make flow and CI, and runs at 66468b5 on the ECO round's database of
+`build/flow17e` as its header shows.
 
 Earlier runs and their sign-offs are recorded in `runs/` (`runs/runs.rst`
 lists them); release 1.1 (below) is run 13's layout.
