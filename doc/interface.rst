@@ -57,7 +57,9 @@ asserted in any order and at any time, alone or together.
 3. Ports
 ========
 
-Every output changes only at a rising edge of its own clock root. The
+Every output changes only at a rising edge of its own clock root, except
+``exp_out_valid`` in the test modes, which there also follows ``cclk_rst_n``
+because ``test_mode`` bypasses the reset synchronizer. The
 ``attr_`` outputs come from the output buffer through a select by its
 registered read pointer, and ``exp_out_valid`` from its stage register masked
 by the synchronized cclk reset. The others come straight from registers.

@@ -417,8 +417,9 @@ Reset          Effect
 =============  ==============================================================================
 cclk_rst_n     clears intake, queue pointers, banks' pin tables and pseudo-LRU, miss table,
                assembler and the export bus's valid output; clears the tag RAMs in a 64-cycle
-               sweep that starts in the first cycle out of reset; ``prim_ready`` rises at
-               the 68th cclk edge after the port; resets the crossing; advances the epoch
+               sweep that starts in the first cycle out of reset; ``prim_ready`` stays
+               low until the sweep has ended (interface 3.1); resets the crossing;
+               advances the epoch
 lclk_rst_n     clears the link adapter and resets the crossing; requested entries return to
                unrequested; the collector and fill register are cleared
 pclk_rst_n     returns the APB registers to their defaults; traffic continues with the
