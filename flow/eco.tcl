@@ -172,10 +172,10 @@ if {$mode eq "func"} {
 # tag RAM: routed, the level-2 net of cclk_root_level2_380 ran 216 um
 # against a 129 um spanning tree of its pins, north over the data RAMs and
 # back, and its level-1 buffers came 64 to 68 ps later than the tree
-# stage's placement estimates, while the branches elsewhere came 10 to 48
-# ps earlier. Registers below the other level-3 buffers spanned 334.9 to
-# 390.2 ps; with that subtree, 335.7 to 467.8 ps (cclk skew 203.4 ps and
-# insertion 467.8 ps against 80 and 350 ps). Estimates before the route
+# stage's placement estimates, while most branches elsewhere came earlier
+# than estimated, by up to 48 ps. Registers below the other level-3
+# buffers spanned 334.9 to 390.2 ps; with that subtree, 334.9 to 467.8 ps
+# (cclk skew 203.4 ps and insertion 467.8 ps against 80 and 350 ps). Estimates before the route
 # cannot see a detour, so the branches are set here, on the routed wires.
 # A level-1 buffer whose latest register reads more than eco_branch_late
 # after the median register of the tree is taken off its net and driven
