@@ -46,7 +46,10 @@ setup at SS in func, the worst hold (shift at FF), and the detailed
 route's violations. Run 17 is the same RTL with the clock-tree stage of
 083c766; its "ECO, swaps" row is the sign-off of ``build/flow17e`` (the
 ECO round of 71d234f, swaps and finish at 0094a3e, ``build/signoff/full17e``),
-and its "touch route" row the attempt of ``flow/touch.tcl`` on it.
+and its "touch route" row the attempt of ``flow/touch.tcl`` on it. Run 18
+is run 17's routed database with the ECO round of ``0aa0c05``, which hangs
+late cclk branches again, with swaps and finish; its row is its sign-off's
+(``build/signoff/full18``).
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -99,6 +102,7 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 17   9b19c0f   swaps, no ECO    -23.9       -0.105      -47.9      16              0      \-         r16_reset_edges.rst
 17   9b19c0f   ECO, swaps       -11.5       -0.019      +4.9       16              0      \-         r16_reset_edges.rst
 17   9b19c0f   touch route      stopped     \-          \-         \-              277    \-         r16_reset_edges.rst
+18   9b19c0f   ECO, swaps       -331.0      -10.69      -36.7      16              0      \-         r18_clock_branches.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew

@@ -75,6 +75,23 @@ was stopped when its route stood at 277 violations; it is outside the
 make flow and CI, and runs at 66468b5 on the ECO round's database of
 `build/flow17e` as its header shows.
 
+The clock report's cclk skew and insertion of run 17 are worse than those
+of run 13 with its ECO round (136.3 and 382.2 ps at slow). Read sink by
+sink (`runs/r18_clock_branches.rst`, section 1), every cclk register after
+420 ps lies below one level-3 buffer of the tree, `cclk_root_level3_379`,
+whose level-2 net is routed 216.1 um against a 128.8 um spanning tree
+around the congested channel by bank 0's tag RAM, 64 to 68 ps later than
+the tree stage's estimates; the registers below the other level-3
+buffers span 334.9 to 390.2 ps. Run 18 hung the late level-1 buffers
+again by routed arrival in the ECO round (0aa0c05): cclk skew 170.6 ps and
+insertion 435.4 ps at slow, still worse than run 13's, while the round's
+route gave the nets it repaired wires up to 627 um long and left setup at
+-331.0 ps at 425 endpoints, hold at -36.7 ps and 115 slew misses (SIGNOFF
+FAIL, excerpt `runs/r18_signoff_excerpt.txt`). Its layout is not kept:
+the make flow keeps the ECO round of 0094a3e, and the section is kept
+outside the flow and CI as `flow/eco_branches.tcl`, which runs as part of
+`flow/eco.tcl` at 0aa0c05.
+
 Earlier runs and their sign-offs are recorded in `runs/` (`runs/runs.rst`
 lists them); release 1.1 (below) is run 13's layout.
 
@@ -107,9 +124,9 @@ checks and views ran in the same make.
 | DRC | no marker | 1 marker (V1.S.2) in 175 of 875 windows | run 17 sign-off, 0094a3e |
 | LVS, routing, IR drop | pass | pass; IR drop 2.85% (19.9 mV) | run 17 sign-off, 0094a3e |
 | Scan enable transitions | fall before the first launch pulse (4,715 ps cclk, 5,000 ps lclk), rise before the first shift edge (10,000 ps) | fall 2,830.9 ps (cclk) and 2,662.3 ps (lclk), rise 4,513.7 ps, at slow | run 17, `make scan_enable`, 0094a3e |
-| Skew, cclk / lclk / pclk, slow | 80 ps | 203.4 / 30.9 / 17.4 ps; cclk 174.0 typical, 160.9 fast | run 17, `scripts/clock_report.tcl`, 0094a3e |
-| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 467.8 / 170.9 / 112.7 ps; cclk 384.8 typical, 343.3 fast | run 17, `scripts/clock_report.tcl`, 0094a3e |
-| tclk, slow | 80 ps skew, 350 ps insertion | shift 203.4 ps skew, 491.7 ps insertion; capture 327.9 ps skew | run 17, `scripts/clock_report.tcl`, 0094a3e |
+| Skew, cclk / lclk / pclk, slow | 80 ps | 203.4 / 30.9 / 17.4 ps; cclk 174.0 typical, 160.9 fast; worse than run 13 with its ECO round (136.3 / 107.7 / 95.8 ps): one late subtree of the cclk tree whose routed nets detour around bank 0's tag RAM | run 17, `scripts/clock_report.tcl`, 0094a3e |
+| Insertion, cclk / lclk / pclk, slow | at most 350 ps | 467.8 / 170.9 / 112.7 ps; cclk 384.8 typical, 343.3 fast; worse than run 13 with its ECO round (382.2 / 310.9 / 275.8 ps), the same subtree | run 17, `scripts/clock_report.tcl`, 0094a3e |
+| tclk, slow | 80 ps skew, 350 ps insertion | shift 203.4 ps skew, 491.7 ps insertion; capture 327.9 ps skew; worse than run 13 with its ECO round (151.2 / 420.8 ps, capture 280.7 ps), the same subtree | run 17, `scripts/clock_report.tcl`, 0094a3e |
 | Detailed route | 0 violations | 0 after eight passes (1 h 2 min); the ECO round's route from the guides 0 after six passes (1 h 19 min, 37.1 GB), both at 10 threads | run 17, 9b19c0f built at 083c766; ECO round 71d234f |
 | Power on the bench workload | (recorded) | 186.9 mW, 155.0 mW of it in the RAMs, 11.1 mW in clock trees | run 17 sign-off, 0094a3e |
 | Final utilization | (recorded) | 50.7%, 75,045 placed cells | run 17 sign-off, 0094a3e |
@@ -151,7 +168,10 @@ through global placement.
 Open, each with its row in `signoff/pending` and its figure in the table
 above: setup at SS (-11.5 ps, 5 endpoints), one drc marker, clock slew and
 cclk port skew at six registers of one leaf buffer, signal slew at four
-pins, and the own clock report's cclk and tclk skew and insertion. The
+pins, and the own clock report's cclk and tclk skew and insertion, which
+are also worse than run 13's with its ECO round; their cause is read
+(one subtree of the cclk tree whose routed nets detour), and the one mend
+run so far (run 18) was not kept. The
 record check fails until `runs/signoff.csv` is renewed from a run that is
 to be kept. A signed-off build from a clean checkout is open. The two
 mutants that the bench cannot catch at the ports and an unchecked bound of
@@ -175,7 +195,8 @@ fixes, meets hold in every mode, the `ltx_` output hold and capacitance,
 and misses setup by less (-11.5 ps at 5 endpoints against -80.5 ps at
 122), signal slew at fewer pins (4 against 83) and clock slew at fewer
 (6 against 13); it misses cclk port skew, which run 13 with its ECO round met, and has
-one drc marker. It has not been built from a clean checkout.
+one drc marker, and its cclk and tclk skew and insertion are worse than
+run 13's. It has not been built from a clean checkout.
 
 ## Layout of the repository
 
