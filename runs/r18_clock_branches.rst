@@ -188,6 +188,9 @@ check (fall at the last cclk SE pin 2,821.6 ps against 4,715 ps, lclk
 2,654.6 ps against 5,000 ps, rise 4,504.5 ps against 10,000 ps, at slow),
 the four-state reset check (27,457 samples), scan shift (26 chains), both
 OCC simulations and ``link_epoch`` (6,400 trials) pass.
+``make handoff`` and ``make -k handoff_checks`` in the same make built
+the views and passed (LEF 2,122 pins; model 64 arcs within 2 ps in every
+mode and corner, worst 0.99 ps).
 
 6. Outcome
 ==========
