@@ -1,7 +1,8 @@
 # ============================================================================
 # eco_branches.tcl: cclk branches hung again by routed arrival
 # ============================================================================
-# Not part of the make flow. It ran once, as a section of flow/eco.tcl's
+# Not part of the make flow. Its steps are in flow/branches.tcl, which the
+# global route stage uses as well. It ran once, as a section of flow/eco.tcl's
 # func session at 0aa0c05 (run 18: run 17's routed database with that ECO
 # round, build/flow18), between the round's clock slew sizing and its
 # repairs; at that commit flow/eco.tcl carries it in place. Run 18's clock
@@ -45,171 +46,9 @@ set eco_branch_late    12.0
 set eco_branch_gain    10.0
 set eco_branch_pin_cap 2.3
 set eco_branch_reach   70.0
-# The rising edge's arrival: the tree has no inverter, and the falling
-# edge's arrival counts the half period.
-proc branch_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-proc branch_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc branch_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-# Register clock pins below a net, through buffers and clock gates
-proc branch_sinks {net is_sink} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[dict exists $is_sink [string map {\\ ""} [$inst getName]]/$pin]} {
-        lappend found $iterm
-      } elseif {[string match BUF* $master] || ([string match ICG* $master] && $pin eq "CLK")} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] branches.tcl]
 if {$mode eq "func"} {
   report_worst_slack -max -digits 1
-  set is_sink [dict create]
-  set arrivals {}
-  foreach pin [get_pins -quiet [all_registers -clock cclk -clock_pins]] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock] || [string match {u_?clk_occ.*} [$inst getName]]} {
-      continue
-    }
-    dict set is_sink [get_full_name $pin] 1
-    lappend arrivals [branch_arrival $pin]
-  }
-  if {[llength $arrivals] < 1000} {
-    error "cclk branches: only [llength $arrivals] cclk register clock pins found"
-  }
-  set arrivals [lsort -real $arrivals]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set level1 {}
-  foreach inst [$block getInsts] {
-    if {[string match cclk_root_level1_* [$inst getName]]} {
-      lappend level1 $inst
-    }
-  }
-  if {![llength $level1]} {
-    error "cclk branches: no level-1 buffer of the cclk tree"
-  }
-  # Tree nets above the level-1 buffers, from their input nets up through
-  # buffers, with their driver's arrival and place
-  set candidates [dict create]
-  foreach inst $level1 {
-    set net [[$inst findITerm A] getNet]
-    while {$net ne "NULL" && ![dict exists $candidates [$net getName]]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      dict set candidates [$net getName] [list $net [branch_arrival [branch_pin $driver]] \
-        {*}[branch_centre [$driver getInst]]]
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-  }
-  lassign $macro_clock_wire_rc wire_r wire_c
-  set dbu [$block getDefUnits]
-  set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-  set moved 0
-  set emptied {}
-  puts $report [format "cclk branches: %d registers, median %.1f ps at SS, bound %.1f ps, %d level-1 buffers, %d tree nets above them" \
-    [llength $arrivals] $median [expr {$median + $eco_branch_late}] [llength $level1] [dict size $candidates]]
-  foreach inst $level1 {
-    set sinks [branch_sinks [[$inst findITerm Y] getNet] $is_sink]
-    if {![llength $sinks]} {
-      continue
-    }
-    set latest 0.0
-    foreach iterm $sinks {
-      set latest [expr {max($latest, [branch_arrival [branch_pin $iterm]])}]
-    }
-    if {$latest <= $median + $eco_branch_late} {
-      continue
-    }
-    set input [$inst findITerm A]
-    set arrival_in [branch_arrival [branch_pin $input]]
-    set target [expr {$arrival_in + $median - $latest}]
-    lassign [branch_centre $inst] x y
-    set old [$input getNet]
-    set best ""
-    dict for {name candidate} $candidates {
-      lassign $candidate net driver_arrival driver_x driver_y
-      if {$name eq [$old getName]} {
-        continue
-      }
-      set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      if {$length > $eco_branch_reach} {
-        continue
-      }
-      set wire [expr {0.69 * $wire_r * $length * ($wire_c * $length / 2 + $eco_branch_pin_cap)}]
-      set estimate [expr {$driver_arrival + $macro_clock_buffer_delay + $wire}]
-      if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $net $estimate $driver_x $driver_y]
-      }
-    }
-    if {$best eq ""} {
-      puts $report [format "cclk branch: %s stays on %s, latest register %.1f ps, no tree net within reach" \
-        [$inst getName] [$old getName] $latest]
-      continue
-    }
-    lassign $best net estimate driver_x driver_y
-    if {$estimate > $arrival_in - $eco_branch_gain} {
-      puts $report [format "cclk branch: %s stays on %s, latest register %.1f ps, best estimate %.1f ps on %s against %.1f" \
-        [$inst getName] [$old getName] $latest $estimate [$net getName] $arrival_in]
-      continue
-    }
-    set cell [odb::dbInst_create $block $buffer_master cclk_branch_$moved]
-    set branch_net [odb::dbNet_create $block cclk_branch_net_$moved]
-    $branch_net setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $branch_net
-    $input disconnect
-    $input connect $branch_net
-    $cell setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
-    $cell setPlacementStatus PLACED
-    lappend emptied $old
-    incr moved
-    puts $report [format "cclk branch: %s from %s to %s through cclk_branch_%d, %.1f um, latest register %.1f ps, input %.1f -> %.1f ps estimated (target %.1f)" \
-      [$inst getName] [$old getName] [$net getName] [expr {$moved - 1}] \
-      [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] $latest $arrival_in $estimate $target]
-  }
-  # Tree buffers whose nets lost every load, up the tree
-  set removed 0
-  while {[llength $emptied]} {
-    set emptied [lassign $emptied net]
-    if {[$block findNet [$net getName]] eq "NULL"} {
-      continue
-    }
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set driver [$net getFirstOutput]
-    if {[llength $loads] || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set above [[[$driver getInst] findITerm A] getNet]
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    incr removed
-    if {$above ne "NULL"} {
-      lappend emptied $above
-    }
-  }
-  puts $report "cclk branches: $moved level-1 buffers hung again, $removed tree buffers removed"
-  flush $report
+  hang_cclk_branches $block $report $eco_branch_late $eco_branch_gain \
+    $eco_branch_reach $eco_branch_pin_cap
 }

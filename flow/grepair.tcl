@@ -18,6 +18,33 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose \
   -congestion_iterations $groute_overflow_iterations -allow_congestion -resistance_aware
 save_checkpoint 6_groute
 
+# cclk branches hung again on the global routes
+# The tree stage balances the cclk tree on placement estimates; a tree net
+# that the global route sends around a congested channel arrives late at
+# every register below it, and the detailed route follows the guides (run
+# 17: one level-2 net routed 216 um for a 129 um span, its registers up to
+# 78 ps after the rest). The level-1 buffers are therefore hung again here
+# on the guides' parasitics (flow/branches.tcl), before any repair, and the
+# nets they change are routed again, twice at most.
+source [file join [file dirname [info script]] branches.tcl]
+estimate_parasitics -global_routing
+set branch_report [open $reports/branches.txt w]
+branch_figures $branch_report "on the guides"
+for {set pass 1} {$pass <= $branch_passes} {incr pass} {
+  global_route -start_incremental
+  set moved [hang_cclk_branches [ord::get_db_block] $branch_report \
+    $branch_late $branch_gain $branch_reach $branch_pin_cap]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  branch_figures $branch_report "after pass $pass"
+  if {!$moved} {
+    break
+  }
+}
+close $branch_report
+puts [exec cat $reports/branches.txt]
+
 # Repair on global-route parasitics
 # Placement estimates miss the detours of long nets: on run 8's routed
 # database, extraction gave -271 ps on the line read path where the
