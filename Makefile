@@ -118,7 +118,8 @@ cts: place
 # Global route and repair on its parasitics, then the detailed route, each a
 # stage of its own, so that a detailed route starts again without them.
 grepair: cts
-	$(call stage,grepair,$(FLOW)/cts.hash flow/grepair.tcl flow/route_setup.tcl flow/branches.tcl $(COMMON),\
+	$(call stage,grepair,$(FLOW)/cts.hash flow/guides.tcl flow/grepair.tcl flow/route_setup.tcl flow/branches.tcl $(COMMON),\
+	  $(ROUTE_OR) flow/guides.tcl > $(FLOW)/guides.log 2>&1 && \
 	  $(ROUTE_OR) flow/grepair.tcl > $(FLOW)/grepair.log 2>&1,Placement|Global route|Clock trees|Routing)
 
 route: grepair

@@ -16,15 +16,18 @@
 # routed wires", section 1).
 #
 # A level-1 buffer whose latest register reads more than `late` ps after
-# the median register of the tree is taken off its net and driven by a
-# buffer of its own (macro_clock_buffer) beside the driver of the tree net
-# above it whose estimate brings that register nearest the median: the
-# driver's arrival, the buffer's delay and the Elmore delay of a straight
-# wire to the level-1 buffer, as the RAMs are hung at the clock-tree stage,
-# counting only drivers within `reach` um. A level-1 buffer whose best
-# estimate gains less than `gain` ps stays. A tree buffer left without
-# loads is removed. Arrivals are the rising edge's at the slow corner on
-# whatever parasitics the caller set; the caller routes the changed nets.
+# the median register of the tree is taken off its net and hung on the
+# tree net above the level-1 buffers whose estimate brings that register
+# nearest the median, straight or through a buffer of its own
+# (macro_clock_buffer) beside the net's driver: the driver's arrival, the
+# buffer's delay if any and the Elmore delay of a straight wire to the
+# level-1 buffer, as the RAMs are hung at the clock-tree stage, counting
+# only drivers within `reach` um. A level-1 buffer whose best estimate
+# gains less than `gain` ps stays, and a tree net takes at most
+# `net_loads` new loads over all calls. Tree buffers left without loads
+# are removed by a proc of their own. Arrivals are the rising edge's at the
+# slow corner on whatever parasitics the caller set; the caller routes the
+# changed nets.
 
 # The rising edge's arrival: the tree has no inverter, and the falling
 # edge's arrival counts the half period.
@@ -97,7 +100,7 @@ proc branch_figures {report label} {
 # Returns the number of level-1 buffers hung again. Cells and nets it makes
 # are named cclk_branch_<n> and cclk_branch_net_<n>, counting on from
 # ::branch_index.
-proc hang_cclk_branches {block report late gain reach pin_cap} {
+proc hang_cclk_branches {block report late gain reach pin_cap net_loads} {
   if {![info exists ::branch_index]} {
     set ::branch_index 0
   }
@@ -131,7 +134,12 @@ proc hang_cclk_branches {block report late gain reach pin_cap} {
   set dbu [$block getDefUnits]
   set buffer_master [[ord::get_db] findMaster $::macro_clock_buffer]
   set moved 0
-  set emptied {}
+  # Loads that each tree net took in earlier calls
+  if {![info exists ::branch_added]} {
+    set ::branch_added [dict create]
+    set ::branch_tried [dict create]
+  }
+  set ::branch_moves {}
   puts $report [format "cclk branches: %d registers, median %.1f ps at SS, bound %.1f ps, %d level-1 buffers, %d tree nets above them" \
     [llength $arrivals] $median [expr {$median + $late}] [llength $level1] [dict size $candidates]]
   foreach inst $level1 {
@@ -154,17 +162,22 @@ proc hang_cclk_branches {block report late gain reach pin_cap} {
     set best ""
     dict for {name candidate} $candidates {
       lassign $candidate net driver_arrival driver_x driver_y
-      if {$name eq [$old getName]} {
+      if {$name eq [$old getName] || ([dict exists $::branch_added $name]
+          && [dict get $::branch_added $name] >= $net_loads)
+          || [dict exists $::branch_tried [$inst getName]/$name]} {
         continue
       }
       set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
       if {$length > $reach} {
         continue
       }
+      # Straight onto the net, or through a buffer beside its driver
       set wire [expr {0.69 * $wire_r * $length * ($wire_c * $length / 2 + $pin_cap)}]
-      set estimate [expr {$driver_arrival + $::macro_clock_buffer_delay + $wire}]
-      if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $net $estimate $driver_x $driver_y]
+      foreach {through delay} [list 0 0.0 1 $::macro_clock_buffer_delay] {
+        set estimate [expr {$driver_arrival + $delay + $wire}]
+        if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $net $estimate $driver_x $driver_y $through]
+        }
       }
     }
     if {$best eq ""} {
@@ -172,10 +185,22 @@ proc hang_cclk_branches {block report late gain reach pin_cap} {
         [$inst getName] [$old getName] $latest]
       continue
     }
-    lassign $best net estimate driver_x driver_y
+    lassign $best net estimate driver_x driver_y through
     if {$estimate > $arrival_in - $gain} {
       puts $report [format "cclk branch: %s stays on %s, latest register %.1f ps, best estimate %.1f ps on %s against %.1f" \
         [$inst getName] [$old getName] $latest $estimate [$net getName] $arrival_in]
+      continue
+    }
+    set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    dict incr ::branch_added [$net getName]
+    dict set ::branch_tried [$inst getName]/[$net getName] 1
+    lappend ::branch_moves [list [$inst getName] [$old getName] [$net getName] $latest]
+    incr moved
+    if {!$through} {
+      $input disconnect
+      $input connect $net
+      puts $report [format "cclk branch: %s from %s onto %s, %.1f um, latest register %.1f ps, input %.1f -> %.1f ps estimated (target %.1f)" \
+        [$inst getName] [$old getName] [$net getName] $length $latest $arrival_in $estimate $target]
       continue
     }
     set index $::branch_index
@@ -189,17 +214,62 @@ proc hang_cclk_branches {block report late gain reach pin_cap} {
     $input connect $branch_net
     $cell setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
     $cell setPlacementStatus PLACED
-    lappend emptied $old
-    incr moved
     puts $report [format "cclk branch: %s from %s to %s through cclk_branch_%d, %.1f um, latest register %.1f ps, input %.1f -> %.1f ps estimated (target %.1f)" \
-      [$inst getName] [$old getName] [$net getName] $index \
-      [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] $latest $arrival_in $estimate $target]
+      [$inst getName] [$old getName] [$net getName] $index $length $latest $arrival_in $estimate $target]
   }
-  # Tree buffers whose nets lost every load, up the tree
+  puts $report "cclk branches: $moved level-1 buffers hung again"
+  flush $report
+  return $moved
+}
+
+# The moves of the last call read again once the caller has routed and
+# timed them: a level-1 buffer whose latest register is no earlier than
+# before goes back onto its old net (a branch buffer left without loads is
+# removed with the idle tree buffers), and the same move is not tried
+# again. Returns the number of moves taken back.
+proc review_cclk_branches {block report} {
+  lassign [branch_registers] is_sink arrivals
+  set undone 0
+  foreach move $::branch_moves {
+    lassign $move name old_name net_name before
+    set inst [$block findInst $name]
+    set sinks [branch_sinks [[$inst findITerm Y] getNet] $is_sink]
+    set latest 0.0
+    foreach iterm $sinks {
+      set latest [expr {max($latest, [branch_arrival [branch_pin $iterm]])}]
+    }
+    if {$latest < $before} {
+      puts $report [format "cclk branch: %s kept on %s, latest register %.1f -> %.1f ps" \
+        $name $net_name $before $latest]
+      continue
+    }
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [$block findNet $old_name]
+    dict incr ::branch_added $net_name -1
+    incr undone
+    puts $report [format "cclk branch: %s back on %s, latest register %.1f -> %.1f ps on %s" \
+      $name $old_name $before $latest $net_name]
+  }
+  puts $report "cclk branches: $undone of [llength $::branch_moves] moves taken back"
+  flush $report
+  return $undone
+}
+
+# cclk tree buffers whose nets lost every load are removed, up the tree.
+# The caller estimates the parasitics again afterwards.
+proc remove_idle_tree_buffers {block report} {
+  set idle {}
+  foreach net [$block getNets] {
+    if {[string match cclk_* [$net getName]]} {
+      lappend idle [$net getName]
+    }
+  }
   set removed 0
-  while {[llength $emptied]} {
-    set emptied [lassign $emptied net]
-    if {[$block findNet [$net getName]] eq "NULL"} {
+  while {[llength $idle]} {
+    set idle [lassign $idle name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
       continue
     }
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -208,14 +278,15 @@ proc hang_cclk_branches {block report late gain reach pin_cap} {
       continue
     }
     set above [[[$driver getInst] findITerm A] getNet]
+    puts $report "cclk branches: [[$driver getInst] getName] removed, its net [$net getName] left without loads"
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
     incr removed
     if {$above ne "NULL"} {
-      lappend emptied $above
+      lappend idle [$above getName]
     }
   }
-  puts $report "cclk branches: $moved level-1 buffers hung again, $removed tree buffers removed"
+  puts $report "cclk branches: $removed tree buffers removed"
   flush $report
-  return $moved
+  return $removed
 }

@@ -279,18 +279,24 @@ set trunk_net_patterns {
 # are the ECO round's.
 set route_hold_margin    5
 # cclk level-1 buffers hung again on the global routes (flow/branches.tcl,
-# run from flow/grepair.tcl): one whose latest register reads more than
-# branch_late ps after the median register at SS moves to a driver within
-# branch_reach um, if that gains at least branch_gain ps; branch_pin_cap is
-# the level-1 buffer's input in fF (BUFx16f at SS, Liberty). The values are
+# run from flow/guides.tcl): one whose latest register reads more than
+# branch_late ps after the median register at SS moves onto a tree net
+# whose driver lies within branch_reach um, straight or through a buffer,
+# if that gains at least branch_gain ps; branch_pin_cap is the level-1
+# buffer's input in fF (BUFx16f at SS, Liberty). Late, gain and reach are
 # those of the round on run 17's routed wires, which took cclk skew from
 # 203.4 to 170.6 ps at SS (record "Run 18: cclk branches hung on the routed
-# wires", section 5).
-set branch_late    12.0
-set branch_gain    10.0
-set branch_pin_cap 2.3
-set branch_reach   70.0
-set branch_passes  2
+# wires", section 5). A tree net takes at most branch_net_loads new loads:
+# on run 17's guides, eight new loads on one level-3 net made every
+# register below it later, and a second pass took the latest register from
+# 417.0 to 427.2 ps. Each pass is routed and timed again, and its moves
+# that left their registers no earlier are taken back before the next.
+set branch_late      12.0
+set branch_gain      10.0
+set branch_pin_cap   2.3
+set branch_reach     70.0
+set branch_net_loads 2
+set branch_passes    3
 # Detailed routes an ECO round may try, each after a pin without access.
 set eco_route_attempts   5
 set fill_cells {

@@ -50,5 +50,6 @@ source [file join [file dirname [info script]] branches.tcl]
 if {$mode eq "func"} {
   report_worst_slack -max -digits 1
   hang_cclk_branches $block $report $eco_branch_late $eco_branch_gain \
-    $eco_branch_reach $eco_branch_pin_cap
+    $eco_branch_reach $eco_branch_pin_cap 1000
+  remove_idle_tree_buffers $block $report
 }

@@ -1,49 +1,16 @@
 # ============================================================================
-# grepair.tcl: global route and repair on its parasitics
+# grepair.tcl: repair on the global route's parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_setup.tcl]
-route_setup
-set reports $build_dir/reports
-
-# Global route
-# Hold buffers and the tree leave a few overflowing gcell edges, which the
-# detailed router resolves; the count is in the log. The router assigns
-# layers by wire resistance, so that long nets take the upper layers: on
-# run 10's tree database, before repair, that took setup on global-route
-# parasitics from -172.5 to -152.8 ps and its total from -174.1 to -75.4 ns,
-# and hold from -43.2 to -25.4 ps (run 11's record, section 2).
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose \
-  -congestion_iterations $groute_overflow_iterations -allow_congestion -resistance_aware
-save_checkpoint 6_groute
-
-# cclk branches hung again on the global routes
-# The tree stage balances the cclk tree on placement estimates; a tree net
-# that the global route sends around a congested channel arrives late at
-# every register below it, and the detailed route follows the guides (run
-# 17: one level-2 net routed 216 um for a 129 um span, its registers up to
-# 78 ps after the rest). The level-1 buffers are therefore hung again here
-# on the guides' parasitics (flow/branches.tcl), before any repair, and the
-# nets they change are routed again, twice at most.
 source [file join [file dirname [info script]] branches.tcl]
-estimate_parasitics -global_routing
-set branch_report [open $reports/branches.txt w]
-branch_figures $branch_report "on the guides"
-for {set pass 1} {$pass <= $branch_passes} {incr pass} {
-  global_route -start_incremental
-  set moved [hang_cclk_branches [ord::get_db_block] $branch_report \
-    $branch_late $branch_gain $branch_reach $branch_pin_cap]
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  branch_figures $branch_report "after pass $pass"
-  if {!$moved} {
-    break
-  }
-}
-close $branch_report
-puts [exec cat $reports/branches.txt]
+# The guides with the cclk branches hung again (flow/guides.tcl), loaded
+# anew: repairs in the session that changed the tree stop on an
+# inconsistent parasitics state (EST-0104, run 19's first global route
+# stage), which estimating the parasitics again did not clear.
+route_setup 6_branches
+set reports $build_dir/reports
 
 # Repair on global-route parasitics
 # Placement estimates miss the detours of long nets: on run 8's routed
@@ -75,5 +42,8 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set branch_report [open $reports/branches.txt a]
+branch_figures $branch_report "after the repairs"
+close $branch_report
 save_checkpoint 6_grepair
 

@@ -1,13 +1,14 @@
 # ============================================================================
 # route_setup.tcl: the tree database made ready for global routing
 # ============================================================================
-# Shared by the global route stage and by scripts/route_layers.tcl, which judges
-# global-router options on the same start.
+# Shared by the global route stage (flow/guides.tcl on the tree database,
+# flow/grepair.tcl on the guides) and by scripts/route_layers.tcl, which
+# judges global-router options on the same start.
 
-proc route_setup {} {
+proc route_setup {{checkpoint 5_cts}} {
   # Port budgets count from the built tree's mean arrival.
   set ::clock_tree_built 1
-  load_checkpoint 5_cts func
+  load_checkpoint $checkpoint func
   set_thread_count $::threads
   set_dont_use [get_lib_cells $::dont_use]
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -23,6 +24,10 @@ proc route_setup {} {
   # spacing, for less coupling. Twice the width as well left 198 Rect Only
   # violations on these nets that the detailed router could not clear
   # (run 10).
+  # A later checkpoint holds the rule and its nets already.
+  if {$checkpoint ne "5_cts"} {
+    return
+  }
   create_ndr -name clock_trunk -spacing {*2}
   set trunk_nets 0
   foreach net [[ord::get_db_block] getNets] {
