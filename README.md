@@ -264,7 +264,8 @@ the sign-off command does not measure a target, the own check stands in; its
 result is not a sign-off.
 
 Other targets: `make global`, `make place`, `make groute`, `make cts`,
-`make grepair` (global route and repair), `make route` (detailed route),
+`make grepair` (global route, the cclk tree's late branches hung again on
+its guides, and repair), `make route` (detailed route),
 `make eco` (repair on the extracted wires and a detailed route of the
 changed nets), `make swap` (threshold-voltage swaps on the routed database,
 no wire moved), `make finish`, `make handoff`, `make
