@@ -49,7 +49,13 @@ ECO round of 71d234f, swaps and finish at 0094a3e, ``build/signoff/full17e``),
 and its "touch route" row the attempt of ``flow/touch.tcl`` on it. Run 18
 is run 17's routed database with the ECO round of ``0aa0c05``, which hangs
 late cclk branches again, with swaps and finish; its row is its sign-off's
-(``build/signoff/full18``).
+(``build/signoff/full18``). Run 19 is run 17's placement and clock-tree
+stage with the global route stage of f633bb6, which hangs late cclk
+branches again on the guides, and the rest of the flow at that commit;
+its global-route row is after the repair on the guides, its
+detailed-route row the ECO round's timing before its repair (func), and
+its "ECO, swaps" row its sign-off's, whose worst setup is an output
+endpoint (internal setup +15.9 ps).
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -103,6 +109,9 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 17   9b19c0f   ECO, swaps       -11.5       -0.019      +4.9       16              0      \-         r16_reset_edges.rst
 17   9b19c0f   touch route      stopped     \-          \-         \-              277    \-         r16_reset_edges.rst
 18   9b19c0f   ECO, swaps       -331.0      -10.69      -36.7      16              0      \-         r18_clock_branches.rst
+19   9b19c0f   global route     -31.5       \-          +5.1       16              \-     \-         r19_branch_guides.rst
+19   9b19c0f   detailed route   -58.1       \-          -10.6      16              0      \-         r19_branch_guides.rst
+19   9b19c0f   ECO, swaps       -4.6        -0.010      +4.1       16              0      \-         r19_branch_guides.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
