@@ -8,8 +8,12 @@ THREADS  ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # The route and ECO stages run with their own thread count. A stage repeats
 # only at the thread count it ran with, and releases 1.0 and 1.1 were routed
-# with 10. The stages up to the repair on global routes repeat exactly; the
-# detailed route of a rebuild departed from run 13's by two wires.
+# with 10. From a clean checkout (run 20) synthesis, placement and the clock
+# tree gave run 17's figures again, but the global route of that tree did
+# not give run 19's (58 overflowing gcell edges against 16), and the detailed
+# route of run 14 departed from run 13's by a few wires: a layout counts as
+# what a clean checkout builds, and the figures of runs/signoff.csv and
+# signoff/pending are those of run 20.
 ROUTE_THREADS ?= 10
 ROUTE_OR := FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
