@@ -55,7 +55,12 @@ branches again on the guides, and the rest of the flow at that commit;
 its global-route row is after the repair on the guides, its
 detailed-route row the ECO round's timing before its repair (func), and
 its "ECO, swaps" row its sign-off's, whose worst setup is an output
-endpoint (internal setup +15.9 ps).
+endpoint (internal setup +15.9 ps). Run 20 is ``make signoff`` from a clean checkout of
+073d0af, the flow of run 19; its clock-tree row equals run 17's, and its
+global-route row is after the repair on the guides, whose global route
+overflowed on 58 gcell edges against run 19's 16 on the same figures, and
+its detailed-route row the ECO round's timing before its repair (func);
+it had no sign-off when its rows were written.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -112,6 +117,9 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 19   9b19c0f   global route     -31.5       \-          +5.1       16              \-     \-         r19_branch_guides.rst
 19   9b19c0f   detailed route   -58.1       \-          -10.6      16              0      \-         r19_branch_guides.rst
 19   9b19c0f   ECO, swaps       -4.6        -0.010      +4.1       16              0      \-         r19_branch_guides.rst
+20   9b19c0f   clock tree       -5.2        -0.044      +10.0      \-              \-     \-         r20_clean_checkout.rst
+20   9b19c0f   global route     -57.5       \-          -3.8       58              \-     \-         r20_clean_checkout.rst
+20   9b19c0f   detailed route   -105.1      \-          -4.2       58              0      \-         r20_clean_checkout.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
