@@ -28,7 +28,32 @@ the epoch is seen (specification sections 8.1 and 8.3). The scan enable's
 transitions are timed by the own check `make scan_enable` on
 `constraints/scan_enable.sdc`, which gives its reason.
 
-The latest layout is run 19 (`runs/r19_branch_guides.rst`): the RTL of
+**A clean checkout does not build run 19's layout.** `make signoff` from a
+clean checkout of 073d0af, run on two other machines, gave SIGNOFF FAIL on
+items that run 19 meets: setup at SS -32.2 ps at 13 endpoints
+(`exp_in_data[509]` to `u_export.g_slice[3].first_data[125]`, func and
+capture), cclk port skew 60.2 ps at SS against 47.15 ps (111 of 3,514
+port registers over, func and capture), one V1.S.2 marker, and the record
+of setup slack (-32.2 ps against run 19's -4.6 ps); those figures are
+read from its sign-off output, and its build was not on this machine.
+The same make here, run 20 (`runs/r20_clean_checkout.rst`), gave run 17's
+figures up to the clock tree, but its global route of that tree
+overflowed on 58 gcell edges (run 19: 16) and put seven of the eight
+trunk repeaters of the cclk tree 12.6 to 35.5 ps later than placement
+estimates, the median register 35.6 ps later (417.0 against 381.4 ps at
+SS), where run 19's guides kept the tree as estimated; the early
+subtree of the one repeater left as estimated is the cause read for the
+port skew miss. The branch step of the global route stage moves late
+level-1 buffers only, and the repair on those guides ended at -57.5 ps of
+setup (run 19: -31.5 ps). Run 20 routed with 0 violations (2 h 50 min)
+and read setup -105.1 ps at SS on its extracted wires before the ECO
+round (run 19: -58.1 ps) and -67.2 ps after the round's func repair (run
+19: -32.7 ps); it was in the ECO round's route at this commit and has no
+sign-off. Each of these misses has a row in
+`signoff/pending` with its figure; the recorded figures in
+`runs/signoff.csv` are still run 19's.
+
+Run 19 (`runs/r19_branch_guides.rst`) is the RTL of
 9b19c0f with the placement and clock-tree stage of run 17, then the
 global route stage of f633bb6, which hangs the late level-1 buffers of
 the cclk tree again on the guides' parasitics before any repair
@@ -125,7 +150,7 @@ checks and views ran in the same make.
 | Hand-off views | checks pass | LEF: 2,122 pins on side, layer and offset; model: 64 arcs of 48 ports within 2 ps in every mode and corner, worst 1.02 ps | run 19, `make handoff_checks`, f633bb6 |
 | Protocol models | no error | pass, link and lookup | `make model`, 9126bd2 |
 | CI time | about 20 minutes | 800 s (13 min 20 s) on the CI machine at 9816359, with the global placement that drops the timing driver | 9816359 |
-| Rebuild from a clean checkout | SIGNOFF PASS | not run for the current RTL; the last, run 15 at 2b9b964, gave SIGNOFF FAIL | run 15, 2b9b964 |
+| Rebuild from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL: setup -32.2 ps at SS at 13 endpoints, cclk port skew 60.2 ps, one V1.S.2 marker, record of setup slack; read from its sign-off output on two other machines. Run 20, the same make here: 58 overflowing gcell edges, setup -57.5 ps at SS after the repair on the guides and -105.1 ps on the extracted wires before the ECO round; no sign-off yet | make signoff at 073d0af; run 20, 073d0af |
 | `make signoff` wall time | (recorded) | 4 h 0 min from the detailed route on (route 1 h 24 min, ECO round 1 h 28 min, swaps and finish about 16 min, sign-off command 26 min, own checks and views about 20 min); the global route stage before it 32 min | run 19, f633bb6 |
 
 `runs/signoff.csv` holds the figures of run 19, recorded by its `make
@@ -159,9 +184,14 @@ registers of one leaf buffer, signal slew at five pins, and the own clock
 report's cclk and tclk skew and insertion; of these, cclk skew at typical
 and fast, tclk skew in capture and every insertion figure are also worse
 than the figures listed before from run 13 with its ECO round, by 0.2 to
-17.5 ps, each with its cause. `doc/integration.rst` still gives run 13's
-figures and has not been brought to run 19's. A signed-off build from a
-clean checkout is open; the current RTL has not been rebuilt from one.
+17.5 ps, each with its cause. A clean checkout builds another layout
+than run 19 from the global route on, and its sign-off fails on setup
+(-32.2 ps at 13 endpoints), cclk port skew (60.2 ps), one V1.S.2 marker
+and the record of setup slack, each with its row in `signoff/pending`;
+run 20, that build on this machine, has no sign-off yet, the rows carried
+over from run 19 give run 19's figures, and no change has been tried
+against the four misses. `doc/integration.rst` still gives run 13's figures and
+has not been brought to run 19's.
 The two mutants that the bench cannot catch at the ports and an unchecked
 bound of the bench are listed in `doc/design_review.rst` section 6. The
 runs before run 19 and what each decided are in `runs/`.
@@ -184,8 +214,8 @@ and the `ltx_` output hold and capacitance, misses output setup by 4.6 ps
 at 4 endpoints (release 1.1: setup -80.5 ps at 122), signal slew at fewer
 pins (5 against 83) and clock slew at fewer (6 against 13); its cclk skew
 at slow and tclk skew in shift are better than run 13's and the other
-clock report figures worse by 0.2 to 17.5 ps. It has not been built from a
-clean checkout.
+clock report figures worse by 0.2 to 17.5 ps. A clean checkout does not
+build it (above).
 
 ## Layout of the repository
 
@@ -198,7 +228,7 @@ clean checkout.
 | `constraints/` | SDC for `func`, `shift` and `capture` |
 | `pins/` | pin orders for the raster, link, export-bus and control neighbors |
 | `flow/` | Yosys and OpenROAD stage scripts and their settings |
-| `scripts/` | own checks that sign-off does not make |
+| `scripts/` | own checks that sign-off does not make, and probes that read a database (`clock_sinks.tcl`, `clock_subtrees.py`, `tree_arrivals.tcl`, `tree_compare.py`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, review table, models |
 | `runs/` | table of runs and a record of each run that decided something |
