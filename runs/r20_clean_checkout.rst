@@ -165,8 +165,11 @@ Run 20's swaps, finish, sign-off, own checks and views had not run at
 this commit, so none of its routed figures is a sign-off figure, and the
 rows of ``signoff/pending`` carried over from run 19 (output setup, clock
 and signal slew, the own clock report) still give run 19's figures.
-Whether the global route repeats at ten threads on one machine was not
-tried: run 20's global route was run once. The tree database was not
+The first global route of ``flow/guides.tcl`` was run a second time on
+run 20's ``5_cts`` in a session of its own at ten threads, beside the ECO
+round (the probe's script was not kept): it gave the same 58 overflowing
+gcell edges, 1,559,185 um and the same GRT-0273 on
+``cclk_root_repeat_net_487``. The tree database was not
 compared with run 17's cell by cell. No change was tried against the four
 misses: the branch step of the global route stage hangs late level-1
 buffers only, and a step that holds back an early subtree, or balances
