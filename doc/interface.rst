@@ -376,9 +376,10 @@ by a later miss                         evicted, so the vertex returns its own l
 two misses to one set back to back      both lines are fetched and returned correctly
 a fill and a line read of one bank in   the read goes first and the fill waits; the order
 one cycle                               is not visible at the ports
-five or more lines of one set within    the lookup that finds all four ways referenced
-32 queued primitives                    waits, and proceeds when its primitive reaches the
-                                        head of the queue; no deadlock
+five or more lines of one set           the lookup that finds all four ways referenced
+referenced from the start of the queue  waits, and proceeds when its primitive reaches the
+quarter (32 entries) that holds the     head of the queue; no deadlock
+head to the tail
 responses to outstanding requests       accepted in any order
 lines whose responses arrive out of     returned in primitive order
 order
