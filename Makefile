@@ -12,8 +12,9 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # tree gave run 17's figures again, but the global route of that tree did
 # not give run 19's (58 overflowing gcell edges against 16), and the detailed
 # route of run 14 departed from run 13's by a few wires. A layout counts as
-# what a clean checkout builds; runs/signoff.csv still holds run 19's
-# figures, which a clean checkout does not give (runs/r20_clean_checkout.rst).
+# what a clean checkout builds, and runs/signoff.csv holds run 20's figures
+# (runs/r20_clean_checkout.rst); the same make on two other machines gave
+# slack and port skew figures 0.2 to 0.6 ps apart from them.
 ROUTE_THREADS ?= 10
 ROUTE_OR := FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

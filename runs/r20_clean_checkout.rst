@@ -19,12 +19,9 @@ with their stamps (record "Run 19: cclk branches hung again on the
 guides"), and its global route stage onwards ran at ``f633bb6``, whose
 flow files are those of ``073d0af``.
 
-At the commit of this record the make was in its ECO round, routing the
-design again from the guides after the shift repair; the swaps, finish,
-the sign-off command, the own checks and the views had not run, and run 20
-has no sign-off. Section 6 gives what ``make signoff`` from a clean
-checkout of the same commit gave on two other machines, read from its
-sign-off output.
+The make ended at 18:11 on 2026-12-31 with SIGNOFF FAIL (section 7).
+Section 8 sets its figures beside those of the same make on two other
+machines, read from their sign-off output.
 
 2. Synthesis to the clock tree
 ==============================
@@ -124,56 +121,149 @@ and hold -4.2 ps at FF (run 19: -58.1 and -10.6 ps); after its repair,
 before routing, -67.2 and -4.2 ps (run 19: -32.7 and +5.1 ps), with 163
 cells added and 3,750 nets changed (``reports/eco_func.txt``). The shift
 round read shift hold -88.9 ps at FF before its repair and +5.0 ps after
-it, before routing (112 cells added), and its route of the whole design
-from the guides (79,516 nets) began at 07:37.
+it (112 cells added). Its route of the whole design from the guides
+(79,516 nets) began at 07:37 in the first session and was stopped with
+that session; the make, started again at 13:24 on the stamps of the
+stages before it, ran the round again from ``6_route`` with the same
+figures up to the route, which ended with 0 violations after seven
+passes (8,321 after the first optimization pass, then 7,030, 317, 16,
+1, 1 and 0) in 2 h 40 min at ten threads, with a peak of 36.8 GB and
+1,355,287 um of wire. Shift hold at FF then read -0.9 ps.
 
-6. Sign-off of the same make on other machines
-===============================================
+6. Swaps and finish
+===================
 
-``make signoff`` from a clean checkout of ``073d0af``, on two other
-machines, gave SIGNOFF FAIL on these items, which run 19's pending rows
-did not cover (read from its sign-off output; its build, reports and
-layout were not on this machine):
+The swap stage (``flow/swap.tcl``) took 2,111 cells to SLVT for setup and
+228 one flavour slower for hold in its func session, which took func
+from -104.5 to -62.3 ps of setup at SS and from -6.8 to -2.7 ps of hold
+at FF on its own timer; the capture, second func and shift sessions
+changed no setup figure, and the shift session took shift hold at FF to
++3.5 ps. SLVT share 9.20%. The final report of the flow read:
 
-========================================  ==========================================================
-Item                                      Figure
-========================================  ==========================================================
-slack setup/func/SS and setup/capture/SS  -32.2 ps, ``exp_in_data[509]`` to
-                                          ``u_export.g_slice[3].first_data[125]``; 13 of 31,400
-                                          (31,407 in capture) endpoints, 184.2 ps in all
-record setup_slack_ns                     -32.2 ps against -4.6 ps recorded from run 19 (within
-                                          18.9 ps)
-drc rule/V1.S.2                           1 marker at (303.11, 90.89), the place of run 17's one
-                                          marker with its ECO round
-clocks port_skew, func and capture        60.2 ps at SS, 54.8 at TT, 52.6 at FF against 47.15 ps;
-                                          111 of 3,514 port registers over at SS; the furthest
-                                          ``u_asm.gen_buffer[0].line[206]`` at 318.7 ps against a
-                                          mean of 378.9 ps
-========================================  ==========================================================
+::
 
-The register of the port skew miss is the one traced in section 3, below
-the trunk repeater that the global route left as estimated; on run 20's
-guides it reads 68.3 ps before the median register. Each item has a row
-in ``signoff/pending`` with this figure. The setup path and the V1.S.2
-vias were not read, since no routed database of that build is on this
-machine and run 20 had not reached sign-off.
+   func     slow  setup wns     -62.3 ps  tns     -4688.7 ps
+   func     fast  hold  wns      -2.7 ps  tns        -5.4 ps
+   shift    fast  hold  wns       3.5 ps  tns         0.0 ps
 
-7. What was not done
-====================
+The layout picture is ``runs/r20_final.png`` (``flow/layout_image.py`` on
+``6_final.def``).
 
-Run 20's swaps, finish, sign-off, own checks and views had not run at
-this commit, so none of its routed figures is a sign-off figure, and the
-rows of ``signoff/pending`` carried over from run 19 (output setup, clock
-and signal slew, the own clock report) still give run 19's figures.
-The first global route of ``flow/guides.tcl`` was run a second time on
-run 20's ``5_cts`` in a session of its own at ten threads, beside the ECO
-round (the probe's script was not kept): it gave the same 58 overflowing
-gcell edges, 1,559,185 um and the same GRT-0273 on
-``cclk_root_repeat_net_487``. The tree database was not
-compared with run 17's cell by cell. No change was tried against the four
-misses: the branch step of the global route stage hangs late level-1
-buffers only, and a step that holds back an early subtree, or balances
-the trunk repeaters on the guides, has not been written.
-``scripts/tree_arrivals.tcl`` was seen to fail on a register name that
-does not exist, and ``scripts/tree_compare.py`` on a table without the
-tree's columns and on a missing file.
+7. Sign-off on this machine
+===========================
+
+``signoff run`` (1.6d) with ``--record`` gave SIGNOFF FAIL: 24 groups
+passed; clocks, electrical and record failed; drc and slack were open.
+``runs/r20_signoff_excerpt.txt`` holds the group lines and every item
+that did not pass (``scripts/signoff_excerpt.py``); the full output was
+moved to ``build/signoff/full20``. The misses:
+
+=====================================  =====================================================
+Item                                   Figure
+=====================================  =====================================================
+slack setup/func/SS and /capture/SS    -31.6 ps, ``exp_in_data[509]`` to
+                                       ``u_export.g_slice[3].first_data[125]``; 13 of
+                                       31,400 (31,407) endpoints, 177.1 ps in all
+slack output_setup/func/SS and         -15.2 ps, ``u_asm.read_slot[1]`` to
+/capture/SS                            ``attr_data[490]``; 22 of 1,163 endpoints, 138.4 ps
+                                       in all (run 19: -4.6 ps at 4)
+clocks port_skew/func and /capture     60.0 ps at SS, 54.6 at TT, 52.4 at FF against 47.15
+                                       ps; 107, 88 and 85 of 3,514 (3,513) port registers
+                                       over; the furthest ``u_asm.gen_buffer[0].line[206]``
+                                       at 318.6 ps against a mean of 378.5 ps at SS
+drc rule/V1.S.2                        1 marker at (303.11, 90.89)
+=====================================  =====================================================
+
+Nothing failed under the rows for clock slew, signal slew and the record
+of setup slack, which run 19's sign-off had carried: the sign-off asked
+for them to be removed, and they were. ``--record`` wrote run 20's 18
+figures to ``runs/signoff.csv`` (setup slack -31.6 ps, hold slack +3.5
+ps, cell area 11,672.9 um2, wire 1,355,290 um, power 187.7 mW).
+
+The worst setup path, read in the sign-off's ``timing/func/SS/setup.rpt``:
+the input's data path is 365 ps, 331 ps of it in three HB4xp67 hold
+buffers and the rest in its port buffer; the capture register, below
+``cclk_root_repeat_489`` and ``cclk_root_level3_421``, clocks at 365.7
+ps at SS, and the port budget's reference register ``tag_write_row[117]``,
+below ``cclk_root_repeat_485``, at 407.2 ps. The output setup paths and
+the V1.S.2 vias were not read.
+
+Of the own checks in the same make, utilization (47.98%), SLVT share
+(9.20% of 75,782 cells), the scan enable check (fall at 2,792.0 ps for
+cclk at slow), four-state reset (27,457 samples), scan shift (26 chains),
+the OCC simulations and ``link_epoch`` (6,400 trials) passed, and the
+hand-off views and their checks passed (model arcs within 2 ps, worst
+1.09 ps). The clock report failed: cclk skew 179.6, 149.2 and 137.4 ps
+and insertion 442.4, 363.1 and 323.7 ps at slow, typical and fast
+(run 19: 135.4, 108.5, 96.0 and 399.7, 320.1, 279.1 ps); tclk skew 179.6
+ps in shift and 302.4 ps in capture, insertion 478.5 ps in shift, at slow.
+
+8. Against the same make on two other machines
+==============================================
+
+``make signoff`` from a clean checkout of ``073d0af`` on two other
+machines gave the same items with slightly other figures (read from its
+sign-off output; its build was not on this machine): setup -32.2 ps at the
+same 13 endpoints (184.2 ps in all), port skew 60.2, 54.8 and 52.6 ps with
+111, 88 and 88 registers over at SS, TT and FF, and the V1.S.2 marker at
+the same place. Its items named the same worst paths and registers. So
+the two builds are not the same to the last cell, and a recorded figure
+of one can differ from the other's by that much; ``runs/signoff.csv``
+now holds this machine's, within the record's tolerance of the other's
+(18.9 ps for setup slack). Which of the sign-off's other figures the
+other machines gave was not seen, since their output listed only the
+failing items.
+
+9. Early subtrees held back: a probe on run 20's guides
+=======================================================
+
+``scripts/holdback_guides.tcl`` (``648218d``) starts from run 20's first
+global route (``6_groute``) and puts a chain of BUFx12f at the input of
+each level-3 buffer of cclk whose registers' median reads more than 20 ps
+before the tree's, one for each 17 ps of the gap rounded up, then runs the
+branch step as the flow does; ``flow/grepair.tcl`` then ran on its output.
+Both ran at four threads in a probe folder. It held back
+``cclk_root_level3_337`` by three buffers (its registers' median from
+41.2 ps before the tree's to 0.1 ps), and the chain was kept. A first
+version that hung the chain ahead of ``cclk_root_repeat_485`` changed
+the level-4 net's pins, and the net's new global route took the other
+seven repeaters' subtrees 20 to 40 ps earlier, so that the subtree held
+back ended 14 ps late; the chain now hangs below the repeater.
+
+=========================================  ==================  ===================
+On the guides, SS                          run 20               with the hold-back
+=========================================  ==================  ===================
+cclk registers after the repairs           348.0 to 453.4 ps   389.4 to 451.6 ps
+                                           (median 416.3)      (median 422.8)
+port registers furthest from their mean    79.2 ps, 199 over   40.5 ps, none over
+(``scripts/port_spread.tcl``)              47.15 ps
+setup after the repair, at SS              -57.5 ps            -36.9 ps
+hold after the repair, at FF               -3.8 ps             +3.2 ps
+hold buffers of the repair                 41                  405
+=========================================  ==================  ===================
+
+``scripts/port_spread.tcl`` finds 3,477 port registers from cones that it
+walks on the netlist, against the sign-off's 3,514, so its figures are
+an estimate of the sign-off's item on the guides, not that item.
+
+The same step in the flow's global route stage (``flow/guides.tcl``,
+``flow/branches.tcl``, ``flow/config.tcl``) is commit ``a6b3fec`` on the
+branch ``holdback``, not on main. Run 21 is ``make signoff`` at that
+commit, in a build folder of its own that took run 20's stages up to the
+clock tree with their stamps (their inputs are the same). Its global route
+stage at ten threads ended at -43.0 ps of setup at SS and +5.0 ps of hold
+at FF, with the registers at 389.5 to 453.4 ps (median 422.4 ps) before
+the repair; its detailed route began at 17:34 and had not ended at this
+commit.
+
+10. What was not done
+=====================
+
+Run 21 has no routed figure and no sign-off, so the hold-back step is not
+in the flow on main, and a clean checkout of main builds run 20's layout.
+The output setup paths of run 20 and its V1.S.2 vias were not read, and
+no change was tried against either. The tree database was not compared
+with run 17's cell by cell. ``scripts/holdback_guides.tcl`` was seen to
+fail with its folder unset, with the make's own folder and with
+``6_groute`` missing, and ``scripts/port_spread.tcl`` with its checkpoint
+unset; ``scripts/signoff_excerpt.py`` with a log that has no SIGNOFF line.

@@ -59,8 +59,12 @@ endpoint (internal setup +15.9 ps). Run 20 is ``make signoff`` from a clean chec
 073d0af, the flow of run 19; its clock-tree row equals run 17's, and its
 global-route row is after the repair on the guides, whose global route
 overflowed on 58 gcell edges against run 19's 16 on the same figures, and
-its detailed-route row the ECO round's timing before its repair (func);
-it had no sign-off when its rows were written.
+its detailed-route row the ECO round's timing before its repair (func),
+and its "ECO, swaps" row its sign-off's (setup func at SS, worst hold
+over all modes). Run 21 is ``make signoff`` at ``a6b3fec`` (branch
+``holdback``: early cclk subtrees held back on the guides) on run 20's
+stages up to the clock tree; its global-route row is after the repair on
+the guides, whose first global route equals run 20's.
 
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow        DRC    Area um2   Record
@@ -120,6 +124,8 @@ Run  RTL       Stage reached    WNS (ps)    TNS (ns)    Hold (ps)  Overflow     
 20   9b19c0f   clock tree       -5.2        -0.044      +10.0      \-              \-     \-         r20_clean_checkout.rst
 20   9b19c0f   global route     -57.5       \-          -3.8       58              \-     \-         r20_clean_checkout.rst
 20   9b19c0f   detailed route   -105.1      \-          -4.2       58              0      \-         r20_clean_checkout.rst
+20   9b19c0f   ECO, swaps       -31.6       -0.177      +3.5       58              0      \-         r20_clean_checkout.rst
+21   9b19c0f   global route     -43.0       \-          +5.0       58              \-     \-         r20_clean_checkout.rst
 ===  ========  ===============  ==========  ==========  =========  ==============  =====  =========  ================================
 
 Run 9's cclk tree is read sink by sink in ``r09_cclk_tree.rst`` (routed skew
